@@ -150,35 +150,45 @@ endgenerate
 // ----------------------------------------------------------------------------
 
 // head_ready is computed in the odd cycle, after the last release has moved
-// its source on, so it is only used in even cycles.
-reg  [1:0] round_robin;
+// its source on, so it is only used in even cycles. The round-robin keeps a
+// mask of the sources above the last grant and falls back to all sources
+// when none of those is ready.
+reg  [3:0] priority_mask;
 reg  [1:0] committed;
 reg  [3:0] read_mask;
+reg        release_slot;
 
-wire       fifo_room      = (committed != 2'd3);
-wire [3:0] request        = head_ready & {4{~slot_cycle & ~bist_mode & fifo_room}};
-reg  [3:0] request_turned;
-wire [1:0] offset         = request_turned[0] ? 2'd0 :
-                            request_turned[1] ? 2'd1 :
-                            request_turned[2] ? 2'd2 : 2'd3;
-wire       release_go     = |request_turned;
-wire [1:0] release_source = round_robin + offset;
-wire [3:0] grant          = {4{release_go}} & (4'b0001 << release_source);
-wire [3:0] release_count  = expected[4*release_source +: 4];
+wire [3:0] request        = head_ready & {4{release_slot & ~bist_mode}};
+wire [3:0] request_high   = request & priority_mask;
+wire [3:0] request_pick   = (|request_high) ? request_high : request;
+wire [3:0] grant          = request_pick & ~{request_pick[2:0] | {request_pick[1:0], 1'b0} | {request_pick[0], 2'b00}, 1'b0};
+wire       release_go     = |request;
+wire [1:0] release_source = {grant[3] | grant[2], grant[3] | grant[1]};
+reg  [3:0] release_count;
+reg  [3:0] release_mask;
 
+integer r;
 always @* begin
-  case (round_robin)
-    2'd0:    request_turned = request;
-    2'd1:    request_turned = {request[0], request[3:1]};
-    2'd2:    request_turned = {request[1:0], request[3:2]};
-    default: request_turned = {request[2:0], request[3]};
-  endcase
+  release_count = 4'd0;
+  release_mask  = 4'd0;
+  for (r = 0; r < 4; r = r + 1) begin
+    release_count = release_count | ({4{grant[r]}} & expected[4*r +: 4]);
+    release_mask  = release_mask | ({4{grant[r]}} & head_mask[4*r +: 4]);
+  end
+end
+
+// The FIFO room is taken in the odd cycle. Nothing is released then, so the
+// room can only grow before the even cycle uses it.
+always @(posedge core_clk) begin
+  if (tile_rst)
+    release_slot <= 1'b0;
+  else
+    release_slot <= slot_cycle & (committed != 2'd3);
 end
 
 always @(posedge core_clk) begin
   if (tile_rst) begin
-    round_robin   <= 2'd0;
-    expected      <= 16'd0;
+    priority_mask <= 4'b1111;
     credit_out    <= 4'd0;
     read0_pending <= 1'b0;
     read1_pending <= 1'b0;
@@ -189,13 +199,25 @@ always @(posedge core_clk) begin
     read0_pending <= release_go;
     read1_pending <= read0_pending;
     if (release_go) begin
-      round_robin                       <= release_source + 2'd1;
-      expected[4*release_source +: 4]   <= release_count + 4'd1;
-      read_address                      <= {release_source, release_count};
-      read_mask                         <= head_mask[4*release_source +: 4];
+      priority_mask <= {grant[2] | grant[1] | grant[0], grant[1] | grant[0], grant[0], 1'b0};
+      read_address  <= {release_source, release_count};
+      read_mask     <= release_mask;
     end
   end
 end
+
+generate
+  for (s = 0; s < 4; s = s + 1) begin : source_count
+    wire [3:0] expected_up = expected[4*s +: 4] + 4'd1;
+
+    always @(posedge core_clk) begin
+      if (tile_rst)
+        expected[4*s +: 4] <= 4'd0;
+      else if (grant[s])
+        expected[4*s +: 4] <= expected_up;
+    end
+  end
+endgenerate
 
 // ----------------------------------------------------------------------------
 // Output FIFO

@@ -251,12 +251,20 @@ end
 // Credits and sequence numbers
 // ----------------------------------------------------------------------------
 
+// Both neighbours of every count are formed ahead of the launch decision, so
+// the decision only drives a select.
 wire [3:0]  credit_take = {4{launch}} & dest_tiles;
 wire [23:0] credit_next;
 
 generate
   for (d = 0; d < 4; d = d + 1) begin : tile_count
-    assign credit_next[6*d +: 6] = {1'b0, credit[5*d +: 5]} + {5'd0, credit_in[d]} - {5'd0, credit_take[d]};
+    wire [5:0] credit_now  = {1'b0, credit[5*d +: 5]};
+    wire [5:0] credit_up   = credit_now + 6'd1;
+    wire [5:0] credit_down = credit_now - 6'd1;
+    wire [3:0] sequence_up = sequence_number[4*d +: 4] + 4'd1;
+
+    assign credit_next[6*d +: 6] = (credit_in[d] == credit_take[d]) ? credit_now :
+                                   credit_in[d] ? credit_up : credit_down;
 
     always @(posedge core_clk) begin
       if (tile_rst) begin
@@ -265,7 +273,7 @@ generate
       end else begin
         credit[5*d +: 5] <= credit_next[6*d +: 5];
         if (credit_take[d])
-          sequence_number[4*d +: 4] <= sequence_number[4*d +: 4] + 4'd1;
+          sequence_number[4*d +: 4] <= sequence_up;
       end
     end
   end

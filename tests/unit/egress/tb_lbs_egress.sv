@@ -141,8 +141,8 @@ always @(posedge clk) begin
   // beat 0 in an even cycle, beat 1 in the next
   xb_in_valid <= 1'b0;
   xb_in_last  <= 1'b0;
-  // the collars own the banks while bist_mode is high, so nothing is sent then
-  if (!rst && rot[0] == 1'b1 && pool_size > 0 && (heavy || $urandom % 4 != 0) && !(cycle >= 2990 && cycle < 3110)) begin
+  // no copies arrive while the collars own the banks
+  if (!rst && rot[0] == 1'b1 && pool_size > 0 && (heavy || $urandom % 4 != 0) && !(cycle >= 2950 && cycle < 3110)) begin
     pick        = $urandom % pool_size;
     slot_source = pool_source[pick];
     slot_seq    = pool_seq[pick];
@@ -221,9 +221,16 @@ always @(posedge clk) begin
     end
   end
 
-  egr_tready <= (cycle >= 1500 && cycle < 2500) ? 1'b1 : ($urandom % 3 != 0);
+  // A stalled stream fills the FIFO before the BIST window, so ready cells wait
+  // in the reorder buffer with no read in flight when bist_mode rises. The
+  // stream restarts inside the window, where no release may start.
+  if (cycle >= 1500 && cycle < 2500)
+    egr_tready <= 1'b1;
+  else if (cycle >= 2900 && cycle < 3050)
+    egr_tready <= 1'b0;
+  else
+    egr_tready <= ($urandom % 3 != 0);
 
-  // no release while bist_mode is high
   bist_mode <= (cycle >= 3000 && cycle < 3100);
   if (bist_mode)
     bist_seen <= 1'b1;
