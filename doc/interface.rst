@@ -135,8 +135,10 @@ first egress beat is not fixed.
 ``lbs_tile`` is one ingress, intermediate and egress port. The top instantiates
 it four times as ``u_tile0`` to ``u_tile3``. The tile's ports are listed in the
 following table. Every output of the tile is driven by a register, and every
-input except ``tile_id``, ``test_mode``, ``scan_en`` and ``scan_in`` goes first
-into a register.
+input except ``tile_id``, ``test_mode``, ``scan_en``, ``scan_in`` and
+``egr_tready`` goes first into a register. ``egr_tready`` enables the egress
+output registers in the same cycle, as AXI4-Stream requires, and is budgeted
+as an input with 400 ps of outside delay.
 
 =========================  ====  =====  ===============================================
 Port                       Dir   Width  Function
