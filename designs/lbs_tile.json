@@ -33,14 +33,26 @@
       "rtl/lbs_bist_ctrl.v",
       "rtl/lbs_tap.v",
       "rtl/lbs_top.v",
-      "tb/*.sv"
+      "tb/lbs_tb_pkg.sv",
+      "tb/lbs_axil_master.sv",
+      "tb/lbs_tap_driver.sv",
+      "tb/lbs_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_tile0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=broadcast",
+      "+test=axil",
+      "+test=bist",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/lbs_tb_pkg.sv",
   "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/lbs_tile/config.mk", "sdc": ["constraints/lbs_tile.sdc"]},

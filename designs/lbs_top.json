@@ -1,0 +1,41 @@
+{
+  "top": "lbs_top",
+  "files": ["rtl/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lite_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "lbs_tb",
+    "files": [
+      "tb/lbs_tb_pkg.sv",
+      "tb/lbs_axil_master.sv",
+      "tb/lbs_tap_driver.sv",
+      "tb/lbs_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=broadcast",
+      "+test=axil",
+      "+test=bist",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/lbs_tb_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_128x64", "fakeram7_256x32", "lbs_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lbs_top/config.mk", "sdc": ["constraints/lbs_top.sdc"]},
+  "goal": {"figure": "bench_egress_cycles_per_cell", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

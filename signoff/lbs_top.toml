@@ -1,0 +1,85 @@
+# ============================================================================
+# lbs_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/lbs_top.limits.toml"
+design   = "designs/lbs_top.json"
+patience = 4
+
+[files]
+synth = "build/lbs_top/synth.v"
+odb   = "build/lbs_top/final.odb"
+gds   = "build/lbs_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lbs_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lbs_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/lbs_top.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/lbs_top.sdc"]
+vars = { SIGNOFF_MODE = "bist" }
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "lbs_tile"
+lef  = "build/lbs_tile/abstract/lbs_tile.lef"
+gds  = "build/lbs_tile/final.gds"
+lib  = { slow = "build/lbs_tile/abstract/lbs_tile_slow.lib", typical = "build/lbs_tile/abstract/lbs_tile_typical.lib", fast = "build/lbs_tile/abstract/lbs_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "lite_rst_n", "trst_n"]
+modes  = ["func", "bist"]
+reason = "outside reset pins, each released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lite_rst_n", "trst_n"]
+modes  = ["shift", "capture"]
+reason = "in the scan modes every reset synchronizer passes its pin straight through, so the tester drives the resets as inputs"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
