@@ -1,0 +1,206 @@
+# ============================================================================
+# Makefile
+# Implementation flow of lbs_tile and lbs_top
+# ============================================================================
+
+NUM_CORES    ?= 8
+SIGNOFF_MODE ?= func
+QUEUE_DEPTH  ?=
+FLOW_HOME    ?= /opt/orfs/flow
+
+LBS_ROOT     := $(CURDIR)
+BUILD        := $(LBS_ROOT)/build
+
+include flow/common/sources.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.SUFFIXES:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+STAMP         = python3 $(LBS_ROOT)/flow/scripts/stamp.py
+OPENROAD      = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys -V 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: all synth place synth-tile synth-top floorplan-tile floorplan-top \
+        place-tile place-top abstract-tile model ci-flow check-floorplan \
+        cts route gds cts-tile cts-top route-tile route-top gds-tile gds-top \
+        clean-tile clean-top FORCE
+
+all: place
+
+synth: synth-tile synth-top
+place: place-tile place-top
+
+synth-tile:     $(BUILD)/lbs_tile/synth.v
+synth-top:      $(BUILD)/lbs_top/synth.v
+floorplan-tile: $(BUILD)/lbs_tile/floorplan.odb
+floorplan-top:  $(BUILD)/lbs_top/floorplan.odb
+place-tile:     $(BUILD)/lbs_tile/place.odb
+place-top:      $(BUILD)/lbs_top/place.odb
+abstract-tile:  $(BUILD)/lbs_tile/abstract/lbs_tile.lef
+
+model:
+	$(MAKE) -C model
+
+# Later stages
+cts route gds cts-tile cts-top route-tile route-top gds-tile gds-top:
+	@echo "$@: this stage is not part of the flow yet" >&2
+	@exit 1
+
+clean-tile:
+	rm -rf $(BUILD)/lbs_tile
+
+clean-top:
+	rm -rf $(BUILD)/lbs_top
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_MODES = func shift capture bist
+
+ci-flow: $(BUILD)/lbs_tile/place.odb
+	for mode in $(CI_MODES); do \
+	  $(call orfs_run,lbs_tile,flow/scripts/ci_checks.tcl,ci_checks_$$mode,SIGNOFF_MODE=$$mode) || exit 1; \
+	done
+	$(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan)
+
+check-floorplan: $(BUILD)/lbs_tile/place.odb $(BUILD)/lbs_top/place.odb
+	$(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan)
+	$(call orfs_run,lbs_top,flow/scripts/check_floorplan.tcl,check_floorplan)
+
+# ----------------------------------------------------------------------------
+# Cell lists
+# ----------------------------------------------------------------------------
+
+# The platform sets DONT_USE_CELLS without ?=, so it goes on the command
+# line. DFFHQx4 has no scan twin. Scan flops stay out of synthesis, and
+# after the swap the sizer may pick among them.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+PNR_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# ----------------------------------------------------------------------------
+# ORFS invocation
+# ----------------------------------------------------------------------------
+
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(LBS_ROOT)/flow/$(1)/config.mk \
+         WORK_HOME=$(BUILD)/$(1)/orfs FLOW_HOME=$(FLOW_HOME) \
+         NUM_CORES=$(NUM_CORES) SIGNOFF_MODE=$(SIGNOFF_MODE) \
+         QUEUE_DEPTH=$(QUEUE_DEPTH) SDC_FILE=$(strip $(call lbs_sdc,$(1))) \
+         DONT_USE_CELLS='$(2)'
+
+# Our own OpenROAD scripts run inside the ORFS environment of their level
+orfs_run = $(call orfs,$(1),$(PNR_DONT_USE)) run RUN_SCRIPT=$(LBS_ROOT)/$(2) \
+             RUN_LOG_NAME_STEM=$(3) $(4)
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# Each stage keeps a stamp of its inputs' content. The stamp is rewritten
+# only when that content changes, so a touched but unchanged file reruns
+# nothing, and a stage restarts from its own saved input database.
+define level_rules
+$(1)_B   = $(BUILD)/$(1)
+$(1)_R   = $(call results,$(1))
+$(1)_SDC = $(strip $(call lbs_sdc,$(1)))
+
+$(BUILD)/$(1)/trial.sdc:
+	mkdir -p $$(@D)
+	$(LBS_ROOT)/flow/scripts/trial_sdc.sh $(1) > $$@
+
+# Elaboration
+$(BUILD)/$(1)/elab.stamp: FORCE
+	$(STAMP) $$@ $(LBS_RTL_FILES) $(LBS_SYNTH_FILES) \
+	  flow/synth/canonicalize.tcl flow/common/sources.mk \
+	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
+	  flow/common/platform.mk:Synthesis \
+	  =QUEUE_DEPTH=$(QUEUE_DEPTH) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/canonical.rtlil: $(BUILD)/$(1)/elab.stamp | $$($(1)_SDC)
+	$$(call orfs,$(1),$(SYNTH_DONT_USE)) do-yosys-canonicalize
+	cp $$($(1)_R)/1_1_yosys_canonicalize.rtlil $$@
+	cp $$($(1)_R)/instances.tcl $$($(1)_B)/instances.tcl
+
+# Synthesis
+$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/canonical.rtlil FORCE
+	$(STAMP) $$@ $$< $$($(1)_B)/instances.tcl \
+	  flow/$(1)/config.mk:Synthesis flow/common/platform.mk:Synthesis \
+	  "=$(SYNTH_DONT_USE)" "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | $$($(1)_SDC)
+	cp $$($(1)_B)/canonical.rtlil $$($(1)_R)/1_1_yosys_canonicalize.rtlil
+	$$(call orfs,$(1),$(SYNTH_DONT_USE)) do-yosys
+	python3 $(LBS_ROOT)/flow/scripts/cell_count.py \
+	  $$($(1)_B)/orfs/reports/asap7/$(1)/base/synth_stat.txt > $$($(1)_B)/cell_count.txt
+	cp $$($(1)_R)/1_2_yosys.v $$@
+
+# Floorplan, macros, taps, power grid and scan flops
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $$($(1)_EXTRA_FLOORPLAN_INPUTS) FORCE
+	$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_B)/instances.tcl \
+	  $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl) \
+	  $$($(1)_EXTRA_FLOORPLAN_INPUTS) \
+	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Floorplan \
+	  flow/common/platform.mk:Design flow/common/platform.mk:Floorplan \
+	  "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	cp $$($(1)_B)/synth.v $$($(1)_R)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_R)/1_2_yosys.sdc
+	cp $$($(1)_B)/instances.tcl $$($(1)_R)/instances.tcl
+	$$(call orfs,$(1),$(PNR_DONT_USE)) do-1_synth do-floorplan
+	cp $$($(1)_R)/2_floorplan.sdc $$($(1)_B)/floorplan.sdc
+	cp $$($(1)_R)/2_floorplan.odb $$@
+
+# Placement and its reports
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
+	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc \
+	  $(wildcard flow/common/*.tcl) flow/scripts/place_report.tcl \
+	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Placement \
+	  flow/common/platform.mk:Design flow/common/platform.mk:Placement \
+	  "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
+	cp $$($(1)_B)/floorplan.odb $$($(1)_R)/2_floorplan.odb
+	cp $$($(1)_B)/floorplan.sdc $$($(1)_R)/2_floorplan.sdc
+	$$(call orfs,$(1),$(PNR_DONT_USE)) do-place do-3_6_place_repair_timing
+	cp $$($(1)_R)/3_place.sdc $$($(1)_B)/place.sdc
+	$$(call orfs_run,$(1),flow/scripts/place_report.tcl,3_7_place_report)
+	cp $$($(1)_R)/3_6_place_repair_timing.odb $$@
+endef
+
+# The top's floorplan starts from the tile's views
+TILE_ABSTRACT = $(BUILD)/lbs_tile/abstract
+lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
+                                 $(TILE_ABSTRACT)/lbs_tile_slow.lib \
+                                 $(TILE_ABSTRACT)/lbs_tile_fast.lib
+
+$(eval $(call level_rules,lbs_tile))
+$(eval $(call level_rules,lbs_top))
+
+# ----------------------------------------------------------------------------
+# Tile abstract for the top
+# ----------------------------------------------------------------------------
+
+$(BUILD)/lbs_tile/abstract.stamp: $(BUILD)/lbs_tile/place.odb FORCE
+	$(STAMP) $@ $< $(BUILD)/lbs_tile/place.sdc $(strip $(call lbs_sdc,lbs_tile)) \
+	  flow/scripts/abstract.tcl flow/scripts/load_level.tcl "=$(TOOL_VERSIONS)"
+
+# One session per corner, so each view carries its own clock-to-output
+$(TILE_ABSTRACT)/lbs_tile.lef: $(BUILD)/lbs_tile/abstract.stamp
+	mkdir -p $(@D)
+	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_slow,CORNERS=slow)
+	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_fast,CORNERS=fast)
+
+$(TILE_ABSTRACT)/lbs_tile_slow.lib $(TILE_ABSTRACT)/lbs_tile_fast.lib: $(TILE_ABSTRACT)/lbs_tile.lef

@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the lbs_top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+LBS_ROOT                     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME            = lbs_top
+export DESIGN_NICKNAME        = lbs_top
+
+# The tile enters as its abstract, written from its placed database
+TILE_ABSTRACT                 = $(LBS_ROOT)/build/lbs_tile/abstract
+export ADDITIONAL_LEFS        = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+                                $(TILE_ABSTRACT)/lbs_tile.lef
+# The tile's RTL is parsed with the rest, so its macros need their views
+export ADDITIONAL_LIBS        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+                                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+                                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export LBS_SLOW_BLOCK_LIBS    = $(TILE_ABSTRACT)/lbs_tile_slow.lib
+export LBS_FAST_BLOCK_LIBS    = $(TILE_ABSTRACT)/lbs_tile_fast.lib
+
+# Signals route on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+include $(LBS_ROOT)/flow/common/platform.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_BLACKBOXES       = lbs_tile
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The clock divider stays a plain flop
+export LBS_SCAN_EXCLUDE_PATTERNS = u_clock_reset.lite_divider*
+
+# Outline
+# The bands carry the east-west nets. At the cut between tiles 1 and 2 the
+# north band takes crossbar A (4 links of 292 bits), the flag broadcast
+# (4 x 5) and the lookups of tiles 2 and 3 (2 x 26), with resets and the
+# rotation reference about 1,250 nets. The south band takes crossbar B
+# (4 x 270), the credits (4 x 4), and the BIST results, scan chains and
+# counter pulses of tiles 2 and 3 (2 x 90), about 1,280 nets. With 20%
+# spare at 30 usable tracks per um on M2, M4 and M6 each band needs 50 to
+# 51 um: 50.76 um (188 rows). The west region is 40.4 um wide for the two
+# group-table copies (8.36 x 42 um) and about 1,500 um2 of AXI4-Lite,
+# BIST, TAP, clock and reset logic. Four tiles of 299.376 um and three
+# channels of 11.664 um follow. The core is then 1,272.9 x 214.7 um and the
+# die 1,275.0 x 216.8 um, a 5.9:1 strip.
+export DIE_AREA               = 0 0 1275.048 216.81
+export CORE_AREA              = 1.08 1.08 1273.968 215.73
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
