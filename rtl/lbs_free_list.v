@@ -66,11 +66,14 @@ end
 
 // The FIFO head is fetched into head_index in two cycles, a 16:1 select in
 // each group of 16 entries and then an 8:1 select, because a 128:1 select
-// does not fit one cycle. A fetch starts when the head is taken, so one
-// allocation every two cycles is served. A free that finds the FIFO and the
-// head empty goes straight to the head.
+// does not fit one cycle. The first select is an AND-OR on a one-hot copy of
+// the low pointer bits, which keeps the fan-out of each select flop at 56.
+// A fetch starts when the head is taken, so one allocation every two cycles
+// is served. A free that finds the FIFO and the head empty goes straight to
+// the head.
 reg [6:0]  freed [0:127];
 reg [6:0]  read_pointer;
+reg [15:0] read_select;
 reg [6:0]  write_pointer;
 reg        fetch;
 reg [2:0]  fetch_group;
@@ -94,26 +97,36 @@ end
 always @(posedge core_clk) begin
   if (tile_rst) begin
     read_pointer  <= 7'd0;
+    read_select   <= 16'd1;
     write_pointer <= 7'd0;
     fetch         <= 1'b0;
   end else begin
-    if (start)
+    if (start) begin
       read_pointer <= read_pointer + 7'd1;
+      read_select  <= {read_select[14:0], read_select[15]};
+    end
     if (store)
       write_pointer <= write_pointer + 7'd1;
     fetch <= start;
   end
 end
 
-genvar group;
-generate
-  for (group = 0; group < 8; group = group + 1) begin : fetch_stage
-    always @(posedge core_clk) begin
-      if (start)
-        fetch_candidates[7*group +: 7] <= freed[{group[2:0], read_pointer[3:0]}];
-    end
-  end
-endgenerate
+reg [55:0] fetch_next;
+integer    group;
+integer    position;
+
+always @* begin
+  fetch_next = 56'd0;
+  for (group = 0; group < 8; group = group + 1)
+    for (position = 0; position < 16; position = position + 1)
+      if (read_select[position])
+        fetch_next[7*group +: 7] = fetch_next[7*group +: 7] | freed[16*group + position];
+end
+
+always @(posedge core_clk) begin
+  if (start)
+    fetch_candidates <= fetch_next;
+end
 
 always @(posedge core_clk) begin
   if (start)
@@ -161,6 +174,7 @@ always @(posedge core_clk) begin
   if (!tile_rst) assert (!(alloc && !not_empty)) else $error("free list: allocation from an empty free list");
   if (!tile_rst) assert (!(take && in_use[alloc_index])) else $error("free list: index %0d allocated twice", alloc_index);
   if (!tile_rst) assert (!(free && !in_use[free_index])) else $error("free list: double free of index %0d", free_index);
+  if (!tile_rst) assert (read_select == (16'd1 << read_pointer[3:0])) else $error("free list: one-hot select out of step with the read pointer");
   if (!tile_rst) assert (!(free && take && free_index == alloc_index)) else $error("free list: index %0d freed in the cycle of its allocation", free_index);
 end
 

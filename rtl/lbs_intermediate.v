@@ -85,8 +85,8 @@ end
 // ----------------------------------------------------------------------------
 
 // bist_mode reaches every collar through a large buffer tree, so arrivals
-// and pops use this local copy. Cells in the pipeline when BIST starts are
-// dropped by the direct bist_mode term on the stage valids.
+// use this local copy. Cells in the pipeline when BIST starts are dropped by
+// the direct bist_mode term on the stage valids.
 reg functional;
 
 always @(posedge core_clk) begin
@@ -180,37 +180,37 @@ end
 // ----------------------------------------------------------------------------
 
 // The queue of tile d is served in the slot three slots ahead of the pop,
-// when crossbar B connects this tile to egress d. Both forms of the
-// destination are registered a cycle early, and pop_select is zero ahead of
-// odd cycles.
+// when crossbar B connects this tile to egress d. The destination and the
+// pop itself are decided a cycle early, so pop_now drives the shift of the
+// queue straight from a flop. Pushes come only in odd cycles and pops only in
+// even cycles, so a queue is non-empty in the pop cycle if it is non-empty
+// or pushed in the cycle before.
 reg  [1:0]  pop_dest;
-reg  [3:0]  pop_select;
+reg  [3:0]  pop_now;
 wire [1:0]  next_slot = rot[2:1] + {1'b0, rot[0]};
 wire [1:0]  next_dest = tile_id + next_slot + 2'd3;
+wire [3:0]  queue_push;
+wire [3:0]  queue_not_empty;
 
 always @(posedge core_clk) begin
   if (tile_rst) begin
-    pop_dest   <= 2'd0;
-    pop_select <= 4'd0;
+    pop_dest <= 2'd0;
+    pop_now  <= 4'd0;
   end else begin
-    pop_dest   <= next_dest;
-    pop_select <= rot[0] ? (4'd1 << next_dest) : 4'd0;
+    pop_dest <= next_dest;
+    pop_now  <= (rot[0] & ~bist_mode) ? ((4'd1 << next_dest) & (queue_not_empty | queue_push)) : 4'd0;
   end
 end
 
-wire [3:0]  queue_not_empty;
 wire [3:0]  queue_almost_full;
 wire [27:0] queue_head;
 wire [23:0] queue_count;
-wire [3:0]  queue_push;
-wire [3:0]  queue_pop;
 wire        pop;
 
 genvar q;
 generate
   for (q = 0; q < 4; q = q + 1) begin : queue
     assign queue_push[q] = enqueue_valid & enqueue_bitmap[q];
-    assign queue_pop[q]  = pop_select[q] & functional & queue_not_empty[q];
 
     lbs_pointer_queue #(
       .QUEUE_DEPTH (QUEUE_DEPTH),
@@ -220,7 +220,7 @@ generate
       .tile_rst    (tile_rst),
       .push        (queue_push[q]),
       .push_index  (enqueue_index),
-      .pop         (queue_pop[q]),
+      .pop         (pop_now[q]),
       .head_index  (queue_head[7*q +: 7]),
       .not_empty   (queue_not_empty[q]),
       .almost_full (queue_almost_full[q]),
@@ -235,7 +235,7 @@ assign mid_full_out = {free_almost_full, queue_almost_full};
 // Copy pipeline: pop and residue read
 // ----------------------------------------------------------------------------
 
-assign pop = |queue_pop;
+assign pop = |pop_now;
 
 wire [6:0] pop_index = queue_head[7*pop_dest +: 7];
 
@@ -499,6 +499,7 @@ wire [1:0] launch_dest = tile_id + launch_slot;
 always @(posedge core_clk) begin
   if (!tile_rst) assert (!(beat0_in && rot[0])) else $error("intermediate: crossbar A beat 0 in an odd cycle");
   if (!tile_rst) assert (!(write0_valid && !(xa_in_valid_q && xa_in_last_q))) else $error("intermediate: crossbar A beat 1 missing");
+  if (!tile_rst) assert (!(pop && rot[0])) else $error("intermediate: pop in an odd cycle");
   if (!tile_rst) assert ((bank_write & bank_read) == 4'd0) else $error("intermediate: cell buffer bank read and written in one cycle");
   if (!tile_rst) assert (!(pop && write1_valid && pop_index == write1_index)) else $error("intermediate: residue read of the entry being written");
 end

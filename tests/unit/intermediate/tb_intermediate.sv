@@ -463,9 +463,9 @@ initial begin
   wait (phase == 0 && phase_slots == 12);
   if (fault == "empty") begin
     @(negedge core_clk);
-    force dut.queue_pop = 4'hF;
+    force dut.pop_now = 4'hF;
     @(negedge core_clk);
-    release dut.queue_pop;
+    release dut.pop_now;
   end else if (fault == "bitmap") begin
     @(negedge core_clk);
     while (!dut.serve_valid)
