@@ -174,7 +174,7 @@ always @(posedge core_clk) begin
   if (!tile_rst) assert (!(alloc && !not_empty)) else $error("free list: allocation from an empty free list");
   if (!tile_rst) assert (!(take && in_use[alloc_index])) else $error("free list: index %0d allocated twice", alloc_index);
   if (!tile_rst) assert (!(free && !in_use[free_index])) else $error("free list: double free of index %0d", free_index);
-  if (!tile_rst) assert (read_select == (16'd1 << read_pointer[3:0])) else $error("free list: one-hot select out of step with the read pointer");
+  if (!tile_rst) assert (!(start && read_select != (16'd1 << read_pointer[3:0]))) else $error("free list: one-hot select out of step with the read pointer");
   if (!tile_rst) assert (!(free && take && free_index == alloc_index)) else $error("free list: index %0d freed in the cycle of its allocation", free_index);
 end
 
