@@ -32,9 +32,9 @@ module lbs_axil_master (
 
   real         drive_delay = 0.1;
   int          timeout     = 2000;
-  longint      lite_cycle;
-  int          reset_epoch;
-  bit          checking;
+  longint      lite_cycle  = 0;
+  int          reset_epoch = 0;
+  bit          checking    = 1;
 
   // ==========================================================================
   // Sampling
@@ -92,12 +92,12 @@ module lbs_axil_master (
   // Port monitor
   // ==========================================================================
 
-  longint writes_open;
-  longint reads_open;
-  int     low_edges;
-  int     edges_after_release;
-  bit     b_stalled;
-  bit     r_stalled;
+  longint writes_open         = 0;
+  longint reads_open          = 0;
+  int     low_edges           = 0;
+  int     edges_after_release = 0;
+  bit     b_stalled           = 0;
+  bit     r_stalled           = 0;
   logic [1:0]  b_stalled_resp;
   logic [31:0] r_stalled_data;
   logic [1:0]  r_stalled_resp;

@@ -22,7 +22,7 @@ module lbs_tap_driver (
   localparam logic [3:0] BYPASS         = 4'b1111;
 
   // Set when trst_n cut the last scan short
-  bit aborted;
+  bit aborted = 0;
 
   initial begin
     tms = 1;
@@ -37,6 +37,8 @@ module lbs_tap_driver (
     @(posedge tck);
     tdo_value = tdo;
     if (!trst_n) aborted = 1;
+    #(2.0);
+    if (trst_n && !aborted && tdo !== tdo_value) fail("tdo changed on the rising TCK edge");
   endtask
 
   // Test-Logic-Reset, then Run-Test/Idle

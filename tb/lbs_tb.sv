@@ -181,24 +181,29 @@ module lbs_tb;
   lbs_switch_model model;
   cell_source      source [4];
   cell_sink        sink   [4];
-  longint          watchdog_cycles;
+  longint          watchdog_cycles = 0;
 
   // background traffic
-  bit              traffic_on;
-  bit              port_on        [4];
+  bit              traffic_on     = 0;
+  bit              port_on        [4] = '{0, 0, 0, 0};
   int              port_groups    [4][$];
-  int              gap_max;
-  int              flip_percent;
+  int              gap_max        = 0;
+  int              flip_percent   = 0;
 
   // reset windows seen from the core side
-  int              core_low_edges;
-  int              core_edges_after_release;
-  int              core_stable_edges;
-  bit              core_void;
+  int              core_low_edges           = 0;
+  int              core_edges_after_release = 0;
+  int              core_stable_edges        = 0;
+  bit              core_void                = 0;
 
   // tready low stretches
-  int              tready_low      [4];
-  int              tready_last_low [4];
+  int              tready_low      [4] = '{0, 0, 0, 0};
+  int              tready_last_low [4] = '{0, 0, 0, 0};
+
+  // cycles in which a BIST run is known to be active
+  longint          bist_from       = 0;
+  longint          bist_until      = 0;
+  longint          egr_offered     [4] = '{-1, -1, -1, -1};
 
   // values at the coming edge, taken at the falling edge before it
   logic            s_ing_tready [4];
@@ -301,6 +306,18 @@ module lbs_tb;
         if (tready_low[p] > 0) tready_last_low[p] = tready_low[p];
         tready_low[p] = 0;
       end
+    end
+
+    // while BIST runs no port accepts a beat and no egress starts a cell
+    for (int p = 0; p < 4; p++) begin
+      if (!s_egr_tvalid[p]) egr_offered[p] = -1;
+      else if (egr_offered[p] < 0) egr_offered[p] = cycle;
+      if (cycle >= bist_from && cycle < bist_until) begin
+        if (s_ing_tready[p]) fail($sformatf("ing%0d_tready high while BIST runs", p));
+        if (s_egr_tvalid[p] && egr_tready[p] && !sink[p].have_first && egr_offered[p] >= bist_from)
+          fail($sformatf("egr%0d started a cell while BIST runs", p));
+      end
+      if (s_egr_tvalid[p] && egr_tready[p]) egr_offered[p] = -1;
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -948,12 +965,36 @@ module lbs_tb;
     if (status !== 0) fail($sformatf("MBIST_STATUS %08h after trst_n", status));
     u_axil.expect_read(12'h004, 32'h0, 2'b00, " (BIST status after trst_n)");
 
-    // the switch works after BIST
+    // third run with cells in flight, which are lost
     core_reset_pulse();
     wait_cycles(30);
+    for (int group = 0; group < 6; group++) program_group(group, random_bitmap(1 + rng.below(4)));
+    start_traffic(6, 0, 40);
+    wait_cycles(400);
+    for (int e = 0; e < 4; e++) sink[e].scoring = 0;
+    u_tap.start_bist();
+    bist_from  = cycle + 5;
+    bist_until = bist_from + (length_first * 4) / 5;
+    wait_cycles(int'(bist_until - cycle));
+    polls = 0;
+    begin
+      logic [31:0] value;
+      logic [1:0]  response;
+      bit          answered;
+      longint      ar_cycle;
+      do begin
+        wait_cycles(50);
+        u_axil.read(12'h004, value, response, answered, ar_cycle);
+        polls++;
+      end while (value[1] !== 1'b1 && polls < 100);
+      if (value[1] !== 1'b1) fail("BIST done not seen in the status register after a run with traffic");
+    end
+
+    // the switch works after BIST once the table is written again
     for (int group = 0; group < 6; group++) program_group(group, any_bitmap());
-    for (int p = 0; p < 4; p++) queue_cells(p, rng.below(6), 30, 1);
-    for (int p = 0; p < 4; p++) queue_cells(p, 5 - p, 10, 0);
+    core_reset_pulse();
+    for (int e = 0; e < 4; e++) sink[e].scoring = 1;
+    wait_cycles(300);
     drain("traffic after BIST");
   endtask
 
@@ -1153,6 +1194,18 @@ module lbs_tb;
 
     drain("resets");
     check_counters("after the resets");
+
+    // in test mode lite_clk is core_clk; nothing is judged afterwards
+    test_mode = 1;
+    wait_cycles(4);
+    repeat (16) begin
+      @(posedge core_clk);
+      #(0.25 * period_ns);
+      if (lite_clk_out !== 1'b1) fail("lite_clk_out low in the high phase of core_clk with test_mode set");
+      @(negedge core_clk);
+      #(0.25 * period_ns);
+      if (lite_clk_out !== 1'b0) fail("lite_clk_out high in the low phase of core_clk with test_mode set");
+    end
   endtask
 
   // ==========================================================================

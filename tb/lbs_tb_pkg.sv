@@ -20,8 +20,8 @@ package lbs_tb_pkg;
   // Run state
   // ==========================================================================
 
-  longint      cycle;
-  int unsigned error_count;
+  longint      cycle       = 0;
+  int unsigned error_count = 0;
   int unsigned next_serial = 1;
 
   function automatic void fail(string message);
@@ -110,7 +110,7 @@ package lbs_tb_pkg;
     bit [511:0]   data;
     longint       first_cycle;
     bitmap_list_t candidates;
-    int           copies_open;
+    int           copies_open = 0;
   endclass
 
   class group_epoch;
@@ -131,13 +131,18 @@ package lbs_tb_pkg;
     cell_record  cells[int unsigned];
     int unsigned order[16][$];
 
-    longint accepted[4];
-    longint drops[4];
-    longint drops_uncertain[4];
-    longint framing[4];
-    longint delivered[4];
+    longint accepted[4]          = '{0, 0, 0, 0};
+    longint drops[4]             = '{0, 0, 0, 0};
+    longint drops_uncertain[4]   = '{0, 0, 0, 0};
+    longint framing[4]           = '{0, 0, 0, 0};
+    longint delivered[4]         = '{0, 0, 0, 0};
     longint delivered_from[4][4];
-    longint flushes;
+    longint flushes              = 0;
+
+    function new();
+      for (int p = 0; p < 4; p++)
+        for (int e = 0; e < 4; e++) delivered_from[p][e] = 0;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Group table
@@ -372,17 +377,17 @@ package lbs_tb_pkg;
     lbs_random       rng;
     lbs_switch_model model;
     cell_job         jobs[$];
-    cell_job         current;
-    int              beat;
-    int              gap_left;
-    longint          first_cycle;
-    int              bubble_percent;
-    longint          cells_done;
+    cell_job         current        = null;
+    int              beat           = 0;
+    int              gap_left       = 0;
+    longint          first_cycle    = 0;
+    int              bubble_percent = 0;
+    longint          cells_done     = 0;
 
-    bit              valid;
-    bit [127:0]      data;
-    bit [7:0]        user;
-    bit              last;
+    bit              valid          = 0;
+    bit [127:0]      data           = 0;
+    bit [7:0]        user           = 0;
+    bit              last           = 0;
 
     function new(int port, lbs_random rng, lbs_switch_model model);
       this.port  = port;
@@ -477,20 +482,21 @@ package lbs_tb_pkg;
     lbs_random       rng;
     lbs_switch_model model;
 
-    bit              ready;
+    bit              ready         = 0;
     int              ready_percent = 100;
     int              hold_max      = 1;
-    int              hold_left;
+    int              hold_left     = 0;
     int              force_ready   = -1;
 
-    bit              have_first;
-    bit [255:0]      first_data;
-    bit [3:0]        first_user;
-    bit              stalled;
-    bit [255:0]      stalled_data;
-    bit [3:0]        stalled_user;
-    bit              stalled_last;
-    longint          cells;
+    bit              scoring       = 1;
+    bit              have_first    = 0;
+    bit [255:0]      first_data    = 0;
+    bit [3:0]        first_user    = 0;
+    bit              stalled       = 0;
+    bit [255:0]      stalled_data  = 0;
+    bit [3:0]        stalled_user  = 0;
+    bit              stalled_last  = 0;
+    longint          cells         = 0;
 
     function new(int port, lbs_random rng, lbs_switch_model model);
       this.port  = port;
@@ -531,7 +537,7 @@ package lbs_tb_pkg;
             fail($sformatf("egr%0d_tuser %h on the second beat, %h on the first", port, user, first_user));
           have_first = 0;
           cells++;
-          model.cell_out(port, {data, first_data}, first_user);
+          if (scoring) model.cell_out(port, {data, first_data}, first_user);
         end
       end
 
