@@ -4,7 +4,7 @@
 // ============================================================================
 
 module lbs_tile #(
-  parameter QUEUE_DEPTH = 32
+  parameter QUEUE_DEPTH = 16
 ) (
   input          core_clk,
   input          tile_rst,
