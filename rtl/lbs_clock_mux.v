@@ -1,0 +1,15 @@
+// ============================================================================
+// lbs_clock_mux.v
+// Two-input clock multiplexer
+// ============================================================================
+
+module lbs_clock_mux (
+  input  clk0,
+  input  clk1,
+  input  select,
+  output clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
