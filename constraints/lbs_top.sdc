@@ -81,12 +81,29 @@ if {$mode eq "shift"} {
 }
 
 # BIST mode times the collars and march engines alone. The run flag is held
-# at the output of its register in the controller, found by the net that it
-# drives because the flop maps to a cell with an inverted output.
+# at its register in the controller, which maps to a flop with an inverted
+# output.
 if {$mode eq "bist"} {
-  set bist_mode_driver [get_pins -of_objects [get_nets u_bist_ctrl.bist_mode_q] -filter "direction == output"]
-  set_case_analysis 1 $bist_mode_driver
+  set bist_mode_register [get_cells {u_bist_ctrl.bist_mode$*}]
+  if {[llength $bist_mode_register] != 1} {
+    error "lbs_top.sdc: expected one u_bist_ctrl.bist_mode register, found [llength $bist_mode_register]"
+  }
+  foreach pin [get_pins -of_objects $bist_mode_register -filter "direction == output"] {
+    set value [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}]
+    set_case_analysis $value $pin
+  }
 }
+
+# Each tile zero-extends the first failing address of its macros to 8 bits,
+# so these bits come from tie cells and the result stages behind them time
+# nothing
+set_case_analysis 0 [get_pins {u_tile*/bist_fail_addr[6]  u_tile*/bist_fail_addr[7]
+                               u_tile*/bist_fail_addr[14] u_tile*/bist_fail_addr[15]
+                               u_tile*/bist_fail_addr[22] u_tile*/bist_fail_addr[23]
+                               u_tile*/bist_fail_addr[30] u_tile*/bist_fail_addr[31]
+                               u_tile*/bist_fail_addr[38] u_tile*/bist_fail_addr[39]
+                               u_tile*/bist_fail_addr[46] u_tile*/bist_fail_addr[47]
+                               u_tile*/bist_fail_addr[55]}]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
