@@ -74,6 +74,23 @@ from   = ["core_rst_n", "lite_rst_n", "trst_n"]
 modes  = ["shift", "capture"]
 reason = "in the scan modes every reset synchronizer passes its pin straight through, so the tester drives the resets as inputs"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.start_toggle*"]
+to     = ["u_bist_ctrl.u_start_sync.*"]
+reason = "the TAP toggles start_toggle once per accepted start, and the controller takes each new level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_ctrl.bist_done*"]
+to     = ["u_bist_ctrl.u_done_sync.*"]
+reason = "the done flag is a level that stays until the next start, and reaches the TAP through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_ctrl.result_fail*"]
+reason = "the fail flags and first failing addresses are static while done is 1, and the TAP captures them only when the synchronized done says so"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
