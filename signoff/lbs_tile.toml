@@ -86,3 +86,11 @@ reason = "scan flops and chains are stitched after placement, so the RTL ties sc
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no reset synchronizer or clock mux, and keeps the port so that every level has the same test interface"
+
+[[allow]]
+what   = "constant_output"
+names  = ["bist_fail_addr[6]", "bist_fail_addr[7]", "bist_fail_addr[14]", "bist_fail_addr[15]",
+          "bist_fail_addr[22]", "bist_fail_addr[23]", "bist_fail_addr[30]", "bist_fail_addr[31]",
+          "bist_fail_addr[38]", "bist_fail_addr[39]", "bist_fail_addr[46]", "bist_fail_addr[47]",
+          "bist_fail_addr[55]"]
+reason = "each macro's first failing address is zero-extended to eight bits, and these bits lie above the macro's address width"
