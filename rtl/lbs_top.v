@@ -135,8 +135,6 @@ module lbs_top (
   wire [223:0]          tile_bist_fail_addr;
   wire [3:0]            tile_ing_cells;
   wire [3:0]            tile_ing_framing;
-  reg  [3:0]            bist_mode_stage;
-  reg  [3:0]            bist_start_stage;
   reg  [3:0]            tile_bist_done_stage;
   reg  [27:0]           tile_bist_fail_stage;
   reg  [223:0]          tile_bist_fail_addr_stage;
@@ -381,8 +379,8 @@ module lbs_top (
   // Status flags and credits
   // --------------------------------------------------------------------------
 
-  // Every source stage keeps one copy of its five flags per destination, and
-  // the fixed transpose hands copy d of every source to destination d
+  // Each source offers its five flags once per destination, and the fixed
+  // transpose hands slice d of every source to destination d
   assign flag_source = {{4{mid_full[19:15]}},
                         {4{mid_full[14:10]}},
                         {4{mid_full[9:5]}},
@@ -571,19 +569,17 @@ module lbs_top (
     .table_bist_fail  (table_bist_fail)
   );
 
-  // One stage each way between the west region and the tiles. The results
-  // are static before done rises, and done takes the same stage, so the
+  // The results return through one stage from the tile columns. They are
+  // static before done rises, and done takes the same stage, so the
   // qualified crossing to tck is kept.
   always @(posedge core_clk) begin
-    bist_mode_stage           <= {4{bist_mode}};
-    bist_start_stage          <= {4{bist_start}};
     tile_bist_done_stage      <= tile_bist_done;
     tile_bist_fail_stage      <= tile_bist_fail;
     tile_bist_fail_addr_stage <= tile_bist_fail_addr;
   end
 
-  assign tile_bist_mode  = bist_mode_stage;
-  assign tile_bist_start = bist_start_stage;
+  assign tile_bist_mode  = {4{bist_mode}};
+  assign tile_bist_start = {4{bist_start}};
 
   // --------------------------------------------------------------------------
   // Test access port
