@@ -382,9 +382,20 @@ and 29.
 
 A run tests all 30 macros at once and takes fewer than 5,000 core cycles. It
 is destructive: every macro holds a test pattern afterwards, so the group
-table must be written again, and a core reset is the usual next step. While
-it runs, every ``ing<i>_tready`` is 0 and no egress starts a cell, so the
-number of cycles for which ``ing<i>_tready`` is held low by a run from an idle
-switch equals the run's length. Cells in flight when a run starts are lost.
+table must be written again, and a core reset is the usual next step.
+
+When a run starts, every tile discards the cells that it holds, as a core
+reset does: the ingress cell buffers, the intermediate cell buffers and
+queues, the reorder buffers and the egress output buffer. Credits, sequence
+numbers and the expected sequence numbers return to their reset values. Two
+exceptions keep the streams legal. An egress cell whose first beat is offered
+(``egr<i>_tvalid`` 1) when the run starts is completed. An ingress cell whose
+first beat was accepted before the run is accepted to its fourth beat, during
+or after the run, and discarded. Apart from those beats, every
+``ing<i>_tready`` is 0 while the run is active and no egress starts a cell, so
+the number of cycles for which ``ing<i>_tready`` is held low by a run from an
+idle switch equals the run's length. Traffic may resume after the run, once
+the group table has been written again.
+
 The done flag and the results are cleared by the next start and by ``trst_n``
 only, never by the core reset.
