@@ -209,27 +209,40 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
 
 set reset_inputs [get_ports {core_rst_n lite_rst_n trst_n}]
 
-# Each reset enters through a synchronizer in its own domain, and in the scan
-# modes through its bypass. The bound keeps the release within one core
-# cycle of wire and buffering, and removal needs no check at a synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# Each reset enters through a synchronizer in its own domain. The bound keeps
+# the release within one core cycle of wire and buffering, and removal needs
+# no check at a synchronizer.
+if {$mode in {func bist}} {
+  set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+  set_false_path -hold -from $reset_inputs
+}
+
+# The scan modes pass every reset straight through its synchronizer's bypass,
+# so the tester drives them like any other input
+if {$mode in {shift capture}} {
+  set_input_delay  {*}$core_outside -max $test_in $reset_inputs
+  set_input_delay  {*}$core_outside -min 0        $reset_inputs
+}
 
 # ----------------------------------------------------------------------------
 # tck and core_clk crossings
 # ----------------------------------------------------------------------------
 
+set tap_registers  [all_registers -clock tck]
+set core_registers [all_registers -clock core_clk]
+
 # The BIST start and done cross through two-flop synchronizers, and the
 # results are held static before the synchronized done qualifies their
 # capture. The bound keeps each crossing within one core cycle, so the
 # synchronizers get their whole resolution time, and hold is meaningless
-# between unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+# between unrelated clocks. It names registers, so that a reset port timed
+# as an input in the scan modes keeps its own budget.
+set_max_delay 1000 -ignore_clock_latency -from $tap_registers -to $core_registers
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $tap_registers
+set_false_path -hold -from $tap_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $tap_registers
