@@ -308,12 +308,12 @@ module lbs_tb;
       end
     end
 
-    // while BIST runs no port accepts a beat and no egress starts a cell
+    // while BIST runs no port starts a cell, though a partial one is completed
     for (int p = 0; p < 4; p++) begin
       if (!s_egr_tvalid[p]) egr_offered[p] = -1;
       else if (egr_offered[p] < 0) egr_offered[p] = cycle;
       if (cycle >= bist_from && cycle < bist_until) begin
-        if (s_ing_tready[p]) fail($sformatf("ing%0d_tready high while BIST runs", p));
+        if (s_ing_tready[p] && source[p].beat == 0) fail($sformatf("ing%0d_tready high between cells while BIST runs", p));
         if (s_egr_tvalid[p] && egr_tready[p] && !sink[p].have_first && egr_offered[p] >= bist_from)
           fail($sformatf("egr%0d started a cell while BIST runs", p));
       end
@@ -353,7 +353,7 @@ module lbs_tb;
   task automatic finish_run();
     longint cells_in = 0;
     for (int p = 0; p < 4; p++) cells_in += source[p].cells_done;
-    $display("%0d cells in, %0d cells out, %0d core resets", cells_in, cells_out(), model.flushes);
+    $display("%0d cells in, %0d cells out, %0d flushes", cells_in, cells_out(), model.flushes);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
@@ -965,12 +965,14 @@ module lbs_tb;
     if (status !== 0) fail($sformatf("MBIST_STATUS %08h after trst_n", status));
     u_axil.expect_read(12'h004, 32'h0, 2'b00, " (BIST status after trst_n)");
 
-    // third run with cells in flight, which are lost
+    // third run with cells in flight, which are discarded
     core_reset_pulse();
     wait_cycles(30);
     for (int group = 0; group < 6; group++) program_group(group, random_bitmap(1 + rng.below(4)));
     start_traffic(6, 0, 40);
     wait_cycles(400);
+    traffic_on = 0;
+    for (int p = 0; p < 4; p++) source[p].jobs.delete();
     for (int e = 0; e < 4; e++) sink[e].scoring = 0;
     u_tap.start_bist();
     bist_from  = cycle + 5;
@@ -990,11 +992,29 @@ module lbs_tb;
       if (value[1] !== 1'b1) fail("BIST done not seen in the status register after a run with traffic");
     end
 
-    // the switch works after BIST once the table is written again
+    // traffic resumes once the table is written again; the cells that were
+    // offered during the run are taken with the test pattern and not scored
+    set_sinks(100);
     for (int group = 0; group < 6; group++) program_group(group, any_bitmap());
-    core_reset_pulse();
+    begin
+      longint seen  = cells_out();
+      longint quiet = cycle;
+      while (!sources_idle() || cycle - quiet < 200) begin
+        wait_cycles(1);
+        if (cells_out() != seen) begin
+          seen  = cells_out();
+          quiet = cycle;
+        end
+        if (cycle - bist_until > 20000) begin
+          fail("ingress cells still waiting 20000 cycles after the BIST run");
+          break;
+        end
+      end
+    end
+    model.flush();
     for (int e = 0; e < 4; e++) sink[e].scoring = 1;
-    wait_cycles(300);
+    start_traffic(6, 1, 70);
+    wait_cycles(500);
     drain("traffic after BIST");
   endtask
 
@@ -1155,7 +1175,9 @@ module lbs_tb;
         end
       join
       if (!u_tap.aborted) fail("bench: trst_n did not cut the scan short");
-      u_tap.idle(1);
+
+      // the TAP leaves Test-Logic-Reset at the third rising TCK edge after trst_n
+      u_tap.idle(3);
       u_tap.shift_dr(32, 0, out);
       if (out[31:0] !== LBS_IDCODE) fail($sformatf("IDCODE right after trst_n read %08h", out[31:0]));
       wait_cycles(100);
@@ -1183,7 +1205,7 @@ module lbs_tb;
           join
         end
       join
-      u_tap.idle(1);
+      u_tap.idle(3);
       u_tap.shift_dr(32, 0, out);
       if (out[31:0] !== LBS_IDCODE) fail($sformatf("IDCODE after all resets read %08h", out[31:0]));
       u_axil.expect_read(12'h000, LBS_ID, 2'b00, " (after all resets)");
