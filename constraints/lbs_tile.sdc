@@ -107,6 +107,7 @@ set_input_delay  {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max [expr {$outside_share * $core_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# tile_id is the one input read without a register. The top ties it to tie
-# cells beside the pins, so its outside delay is a tie cell and a short wire.
+# tile_id feeds compare logic without a boundary register. The top ties it to
+# tie cells beside the pins, so its outside delay is a tie cell and a short
+# wire.
 set_input_delay  {*}$outside -max 100 [get_ports tile_id*]

@@ -39,8 +39,9 @@ vars = { SIGNOFF_MODE = "bist" }
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The top ties tile_id to tie cells beside the pins. It is the one input read
-# without a register, and its outside delay is a tie cell and a short wire.
+# tile_id feeds compare logic without a boundary register. The top ties it to
+# tie cells beside the pins, so its outside delay is a tie cell and a short
+# wire.
 [[timing.port]]
 name       = "tile_id*"
 input_ns   = [0.0, 0.1]
