@@ -28,7 +28,7 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys 
 # ----------------------------------------------------------------------------
 
 .PHONY: all synth place synth-tile synth-top floorplan-tile floorplan-top \
-        place-tile place-top abstract-tile model ci-flow check-floorplan \
+        place-tile place-top abstract-tile model ci ci-flow check-floorplan \
         cts route gds cts-tile cts-top route-tile route-top gds-tile gds-top \
         clean-tile clean-top FORCE
 
@@ -41,8 +41,8 @@ synth-tile:     $(BUILD)/lbs_tile/synth.v
 synth-top:      $(BUILD)/lbs_top/synth.v
 floorplan-tile: $(BUILD)/lbs_tile/floorplan.odb
 floorplan-top:  $(BUILD)/lbs_top/floorplan.odb
-place-tile:     $(BUILD)/lbs_tile/place.odb
-place-top:      $(BUILD)/lbs_top/place.odb
+place-tile:     $(BUILD)/lbs_tile/place.odb $(BUILD)/lbs_tile/reports/place.txt
+place-top:      $(BUILD)/lbs_top/place.odb $(BUILD)/lbs_top/reports/place.txt
 abstract-tile:  $(BUILD)/lbs_tile/abstract/lbs_tile.lef
 
 model:
@@ -65,13 +65,25 @@ FORCE:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Synthesis and placement of the tile, then its constraints in every mode,
+# macros, supplies and floorplan targets
 CI_MODES = func shift capture bist
+CI_STEP  = $(LBS_ROOT)/flow/scripts/ci_step.sh
 
-ci-flow: $(BUILD)/lbs_tile/place.odb
+ci: ci-flow
+
+ci-flow:
+	$(CI_STEP) flow-synth-tile $(MAKE) --no-print-directory synth-tile
+	$(CI_STEP) flow-place-tile $(MAKE) --no-print-directory place-tile
+	status=0; \
 	for mode in $(CI_MODES); do \
-	  $(call orfs_run,lbs_tile,flow/scripts/ci_checks.tcl,ci_checks_$$mode,SIGNOFF_MODE=$$mode) || exit 1; \
-	done
-	$(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan)
+	  $(CI_STEP) flow-checks-tile-$$mode \
+	    $(call orfs_run,lbs_tile,flow/scripts/ci_checks.tcl,ci_checks_$$mode,SIGNOFF_MODE=$$mode) \
+	    || status=1; \
+	done; \
+	$(CI_STEP) flow-floorplan-tile \
+	  $(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan) || status=1; \
+	exit $$status
 
 check-floorplan: $(BUILD)/lbs_tile/place.odb $(BUILD)/lbs_top/place.odb
 	$(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan)
@@ -116,10 +128,6 @@ $(1)_B   = $(BUILD)/$(1)
 $(1)_R   = $(call results,$(1))
 $(1)_SDC = $(strip $(call lbs_sdc,$(1)))
 
-$(BUILD)/$(1)/trial.sdc:
-	mkdir -p $$(@D)
-	$(LBS_ROOT)/flow/scripts/trial_sdc.sh $(1) > $$@
-
 # Elaboration
 $(BUILD)/$(1)/elab.stamp: FORCE
 	$(STAMP) $$@ $(LBS_RTL_FILES) $(LBS_SYNTH_FILES) \
@@ -128,7 +136,7 @@ $(BUILD)/$(1)/elab.stamp: FORCE
 	  flow/common/platform.mk:Synthesis \
 	  =QUEUE_DEPTH=$(QUEUE_DEPTH) "=$(TOOL_VERSIONS)"
 
-$(BUILD)/$(1)/canonical.rtlil: $(BUILD)/$(1)/elab.stamp | $$($(1)_SDC)
+$(BUILD)/$(1)/canonical.rtlil: $(BUILD)/$(1)/elab.stamp
 	$$(call orfs,$(1),$(SYNTH_DONT_USE)) do-yosys-canonicalize
 	cp $$($(1)_R)/1_1_yosys_canonicalize.rtlil $$@
 	cp $$($(1)_R)/instances.tcl $$($(1)_B)/instances.tcl
@@ -139,7 +147,7 @@ $(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/canonical.rtlil FORCE
 	  flow/$(1)/config.mk:Synthesis flow/common/platform.mk:Synthesis \
 	  "=$(SYNTH_DONT_USE)" "=$(TOOL_VERSIONS)"
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | $$($(1)_SDC)
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	cp $$($(1)_B)/canonical.rtlil $$($(1)_R)/1_1_yosys_canonicalize.rtlil
 	$$(call orfs,$(1),$(SYNTH_DONT_USE)) do-yosys
 	python3 $(LBS_ROOT)/flow/scripts/cell_count.py \
@@ -163,10 +171,9 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	cp $$($(1)_R)/2_floorplan.sdc $$($(1)_B)/floorplan.sdc
 	cp $$($(1)_R)/2_floorplan.odb $$@
 
-# Placement and its reports
+# Placement
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc \
-	  $(wildcard flow/common/*.tcl) flow/scripts/place_report.tcl \
 	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Placement \
 	  flow/common/platform.mk:Design flow/common/platform.mk:Placement \
 	  "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
@@ -176,8 +183,16 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	cp $$($(1)_B)/floorplan.sdc $$($(1)_R)/2_floorplan.sdc
 	$$(call orfs,$(1),$(PNR_DONT_USE)) do-place do-3_6_place_repair_timing
 	cp $$($(1)_R)/3_place.sdc $$($(1)_B)/place.sdc
-	$$(call orfs_run,$(1),flow/scripts/place_report.tcl,3_7_place_report)
 	cp $$($(1)_R)/3_6_place_repair_timing.odb $$@
+
+# Timing, cells, congestion and picture after placement
+$(BUILD)/$(1)/report.stamp: $(BUILD)/$(1)/place.odb FORCE
+	$(STAMP) $$@ $$< $$($(1)_SDC) flow/scripts/place_report.tcl flow/scripts/picture.tcl \
+	  flow/scripts/load_level.tcl $(wildcard flow/$(1)/geometry.tcl) \
+	  =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/reports/place.txt: $(BUILD)/$(1)/report.stamp
+	$$(call orfs_run,$(1),flow/scripts/place_report.tcl,place_report)
 endef
 
 # The top's floorplan starts from the tile's views

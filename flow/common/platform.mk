@@ -19,6 +19,9 @@ export SIGNOFF_MODE          ?= func
 # The fakeregfile has no GDS
 export GDS_ALLOW_EMPTY        = fake.*
 
+# Our own reports follow each stage, so the stock metrics are skipped
+export SKIP_REPORT_METRICS    = 1
+
 # Repair and reports see both corners. Macros carry one typical view, which
 # serves both lists.
 export CORNERS                = slow fast

@@ -39,12 +39,20 @@ foreach pair $pairs x $pair_x {
 }
 
 # Channel keep-outs
-# Half of each pin channel stays free of logic at placement, to leave room
-# for the collar's hold buffers after the clock tree.
+# Global placement fills each pin channel to half at most, to leave room
+# for the collar's hold buffers after the clock tree. The blockages are
+# made soft through odb, because create_blockage drops -soft when given a
+# density and the detailed placer takes any hard one as full.
 set row_top [expr {$row_y + $sram_height}]
-create_blockage -region [list [expr {$residue_x + $residue_width}] $row_y \
-                          [lindex $pair_x 0] $row_top] -max_density 50
+set channels [list [list [expr {$residue_x + $residue_width}] [lindex $pair_x 0]]]
 foreach x $pair_x {
-  create_blockage -region [list [expr {$x + $sram_width}] $row_y \
-                            [expr {$x + $sram_width + $pair_channel}] $row_top] -max_density 50
+  lappend channels [list [expr {$x + $sram_width}] [expr {$x + $sram_width + $pair_channel}]]
+}
+foreach channel $channels {
+  lassign $channel x0 x1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] \
+                  [expr {round($row_y * $dbu)}] [expr {round($x1 * $dbu)}] \
+                  [expr {round($row_top * $dbu)}]]
+  $blockage setMaxDensity 50
+  $blockage setSoft
 }

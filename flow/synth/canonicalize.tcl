@@ -35,3 +35,10 @@ close $output
 foreach module $::env(LBS_HIERARCHY_MODULES) {
   setattr -mod -set keep_hierarchy 1 $module $module\$*
 }
+
+# Hardened blocks
+# OpenROAD's netlist reader takes no parameters on a cell instance. The top
+# instantiates the tile without an override, so its default is dropped.
+foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
+  setparam -unset QUEUE_DEPTH t:$module
+}
