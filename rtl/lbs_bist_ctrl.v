@@ -83,8 +83,8 @@ module lbs_bist_ctrl (
   // A TAP reset toggles the start level back to 0, which is ignored here.
   wire start_accept = start_request & ~bist_mode & ~core_rst & ~result_rst;
 
-  wire       table_done;
-  wire [1:0] table_fail_flag;
+  wire        table_done;
+  wire [1:0]  table_fail_flag;
   wire [15:0] table_fail_addr;
 
   wire finish = bist_mode & table_done & (&tile_done);

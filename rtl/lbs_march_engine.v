@@ -141,7 +141,6 @@ module lbs_march_engine #(
   // Collar drive
   // ----------------------------------------------------------------------------
 
-  // One flop per macro for the enables, to keep the fanout local.
   always @(posedge clk) begin
     if (rst) begin
       ce <= {MACROS{1'b0}};

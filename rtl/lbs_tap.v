@@ -122,31 +122,28 @@ module lbs_tap (
   end
 
   // ----------------------------------------------------------------------------
-  // Result qualification
+  // Start
   // ----------------------------------------------------------------------------
 
-  // After a start, done_tck still shows the previous run's done for a few tck
-  // cycles. Reads count as done only once done_tck has been seen low.
-  reg start_pending;
-
   wire start_update = (state == UPDATE_DR) && (ir == MBIST_CTRL) && dr_shift[0];
-  wire results_valid = done_tck & ~start_pending;
 
   always @(posedge tck) begin
     if (rst) begin
       start_toggle <= 1'b0;
-      start_pending <= 1'b1;
     end else if (start_update) begin
       start_toggle <= ~start_toggle;
-      start_pending <= 1'b1;
-    end else if (!done_tck) begin
-      start_pending <= 1'b0;
     end
   end
 
   // ----------------------------------------------------------------------------
   // Data registers
   // ----------------------------------------------------------------------------
+
+  // The results are captured only while done_tck is 1, when they are static.
+  // A status read after a start needs an instruction scan of ten tck cycles or
+  // more, longer than done takes to fall and cross, so it never sees the done
+  // of the previous run.
+  wire results_valid = done_tck;
 
   // One shift register serves every data register. The selected length only
   // moves the bit that takes tdi.
