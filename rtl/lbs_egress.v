@@ -10,6 +10,7 @@ module lbs_egress (
   input              slot_cycle,
   input              scan_en,
   input              bist_mode,
+  input              flush,
 
   // crossbar B, from the tile input register
   input      [255:0] xb_in_data,
@@ -36,6 +37,11 @@ module lbs_egress (
   output     [1:0]   bist_fail_rob
 );
 
+// A flush drops every cell held here, as the reset does, except that the
+// stream register is never cleared and a cell whose beat 0 is offered keeps
+// its beat 1 in the output FIFO.
+wire clear = tile_rst | flush;
+
 // ----------------------------------------------------------------------------
 // Reorder buffer writes
 // ----------------------------------------------------------------------------
@@ -45,7 +51,7 @@ module lbs_egress (
 wire [1:0] side_dest     = xb_in_side[11:10];
 wire [5:0] write_address = xb_in_side[9:4];
 wire [3:0] side_mask     = xb_in_side[3:0];
-wire       copy_valid    = xb_in_valid & (side_dest == tile_id);
+wire       copy_valid    = xb_in_valid & (side_dest == tile_id) & ~flush;
 wire       write_beat0   = copy_valid & ~xb_in_last & ~slot_cycle;
 wire       write_beat1   = copy_valid & xb_in_last & slot_cycle;
 
@@ -60,7 +66,7 @@ wire [63:0] clear_select = {64{read0_pending}} & (64'd1 << read_address);
 
 integer i;
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     entry_valid <= 64'd0;
   end else begin
     for (i = 0; i < 64; i = i + 1) begin
@@ -73,7 +79,7 @@ always @(posedge core_clk) begin
 end
 
 always @(posedge core_clk) begin
-  if (tile_rst)
+  if (clear)
     entry_mask <= 256'd0;
   else if (write_beat0)
     entry_mask[4*write_address +: 4] <= side_mask;
@@ -134,7 +140,7 @@ generate
     wire [5:0] head_address = {SOURCE, expected[4*s +: 4]};
 
     always @(posedge core_clk) begin
-      if (tile_rst) begin
+      if (clear) begin
         head_ready[s]      <= 1'b0;
         head_mask[4*s +: 4] <= 4'd0;
       end else begin
@@ -180,14 +186,14 @@ end
 // The FIFO room is taken in the odd cycle. Nothing is released then, so the
 // room can only grow before the even cycle uses it.
 always @(posedge core_clk) begin
-  if (tile_rst)
+  if (clear)
     release_slot <= 1'b0;
   else
     release_slot <= slot_cycle & (committed != 2'd3);
 end
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     priority_mask <= 4'b1111;
     credit_out    <= 4'd0;
     read0_pending <= 1'b0;
@@ -211,7 +217,7 @@ generate
     wire [3:0] expected_up = expected[4*s +: 4] + 4'd1;
 
     always @(posedge core_clk) begin
-      if (tile_rst)
+      if (clear)
         expected[4*s +: 4] <= 4'd0;
       else if (grant[s])
         expected[4*s +: 4] <= expected_up;
@@ -233,8 +239,8 @@ reg [11:0] fifo_mask;
 reg  [1:0] read_cell;
 reg        read_beat;
 
-wire [5:0]    fifo_write = ({6{fill0_pending}} & (6'd1 << {fill_cell, 1'b0}))
-                         | ({6{fill1_pending}} & (6'd1 << {fill_cell, 1'b1}));
+wire [5:0]    fifo_write = {6{~flush}} & (({6{fill0_pending}} & (6'd1 << {fill_cell, 1'b0}))
+                                        | ({6{fill1_pending}} & (6'd1 << {fill_cell, 1'b1})));
 wire [1535:0] fifo_data;
 
 genvar f;
@@ -262,11 +268,17 @@ generate
   end
 endgenerate
 
+// While bist_mode or the flush is up, only beat 1 of a cell whose beat 0 is
+// offered may leave the FIFO.
 wire [2:0]   head_index   = {read_cell, read_beat};
-wire         head_present = fifo_full[head_index];
+wire         keep_beat1   = egr_tvalid & ~egr_tlast;
+wire         head_allowed = ~(bist_mode | flush) | keep_beat1;
+wire         head_present = fifo_full[head_index] & head_allowed;
 wire         out_free     = ~egr_tvalid | egr_tready;
 wire         pop          = out_free & head_present;
 wire [5:0]   pop_select   = {6{pop}} & (6'd1 << head_index);
+wire [5:0]   keep_select  = {6{keep_beat1}} & (6'd1 << head_index);
+wire [1:0]   read_next    = (read_cell == 2'd2) ? 2'd0 : read_cell + 2'd1;
 reg  [255:0] head_data;
 
 always @* begin
@@ -280,6 +292,8 @@ always @* begin
   endcase
 end
 
+// The read side keeps its position through a flush, and the fill side
+// restarts behind the kept beat 1, if there is one.
 integer j;
 always @(posedge core_clk) begin
   if (tile_rst) begin
@@ -288,9 +302,13 @@ always @(posedge core_clk) begin
     fill_cell     <= 2'd0;
     fifo_full     <= 6'd0;
     fifo_mask     <= 12'd0;
-    read_cell     <= 2'd0;
-    read_beat     <= 1'b0;
     committed     <= 2'd0;
+  end else if (flush) begin
+    fill0_pending <= 1'b0;
+    fill1_pending <= 1'b0;
+    fill_cell     <= keep_beat1 ? read_next : read_cell;
+    fifo_full     <= fifo_full & keep_select & ~pop_select;
+    committed     <= {1'b0, keep_beat1 & ~pop};
   end else begin
     fill0_pending <= read0_pending;
     fill1_pending <= fill0_pending;
@@ -304,12 +322,18 @@ always @(posedge core_clk) begin
       else if (pop_select[j])
         fifo_full[j] <= 1'b0;
     end
-    if (pop) begin
-      read_beat <= ~read_beat;
-      if (read_beat)
-        read_cell <= (read_cell == 2'd2) ? 2'd0 : read_cell + 2'd1;
-    end
     committed <= committed + {1'b0, release_go} - {1'b0, pop & read_beat};
+  end
+end
+
+always @(posedge core_clk) begin
+  if (tile_rst) begin
+    read_cell <= 2'd0;
+    read_beat <= 1'b0;
+  end else if (pop) begin
+    read_beat <= ~read_beat;
+    if (read_beat)
+      read_cell <= read_next;
   end
 end
 
@@ -341,12 +365,14 @@ end
 // ----------------------------------------------------------------------------
 
 always @(posedge core_clk) begin
-  if (!tile_rst) begin
+  if (!clear) begin
     assert (!xb_in_valid || (side_dest == tile_id)) else $error("egress: copy for tile %0d received by tile %0d", side_dest, tile_id);
     assert (!((write_beat0 || write_beat1) && entry_valid[write_address])) else $error("egress: write into valid reorder entry %0d", write_address);
     assert (!(fill0_pending && fifo_full[{fill_cell, 1'b0}])) else $error("egress: output FIFO overrun");
     assert (!(fill1_pending && fifo_full[{fill_cell, 1'b1}])) else $error("egress: output FIFO overrun");
   end
+  if (!tile_rst && flush)
+    assert (!(read_beat && !keep_beat1)) else $error("egress: FIFO read position inside a cell that is not offered");
 end
 
 endmodule

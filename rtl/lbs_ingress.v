@@ -10,6 +10,7 @@ module lbs_ingress (
   input      [2:0]   rot,
   input              scan_en,
   input              bist_mode,
+  input              flush,
 
   // ingress stream, from the tile input register
   input      [127:0] ing_tdata,
@@ -39,6 +40,11 @@ module lbs_ingress (
   output reg         ing_framing
 );
 
+// A flush drops every cell held here, as the reset does. The beat counter
+// and the stream registers keep running, so a cell that was partly accepted
+// is still taken to its fourth beat and then discarded.
+wire clear = tile_rst | flush;
+
 // ----------------------------------------------------------------------------
 // Beat acceptance
 // ----------------------------------------------------------------------------
@@ -49,16 +55,24 @@ reg        ready_sampled;
 reg [1:0]  beat_count;
 reg [1:0]  write_entry;
 reg [2:0]  entry_count;
+reg        discard;
 
 wire       beat_accepted = ing_tvalid & ready_sampled;
 wire       first_beat    = beat_accepted & (beat_count == 2'd0);
 wire       final_beat    = beat_accepted & (beat_count == 2'd3);
 wire [1:0] beats_after   = beat_count + {1'b0, beat_accepted};
 wire       inside_cell   = (beats_after == 2'd1) | (beats_after == 2'd2);
+wire       discarding    = flush | discard;
+wire       first_kept    = first_beat & ~discarding;
+wire       final_kept    = final_beat & ~discarding;
+wire       beat_kept     = beat_accepted & ~discarding;
 
 // One more beat may already be on its way when ready is computed. Ready stays
 // high inside a cell and otherwise needs a free entry for a new cell. A first
 // beat seen now always leaves the cell open, so it needs no term of its own.
+// Ready comes back with bist_mode, when the flush has one cycle left, so the
+// first beat after a run finds the ingress cleared. A cell cut by the run
+// gets its remaining beats then.
 always @(posedge core_clk) begin
   if (tile_rst) begin
     ing_tready    <= 1'b0;
@@ -69,27 +83,41 @@ always @(posedge core_clk) begin
   end
 end
 
+// Discard the cell open at a flush, or opened by a beat still in flight then
+always @(posedge core_clk) begin
+  if (tile_rst)
+    discard <= 1'b0;
+  else
+    discard <= discarding & (beats_after != 2'd0);
+end
+
 // ----------------------------------------------------------------------------
 // Beat counter, framing and lookup request
 // ----------------------------------------------------------------------------
 
 always @(posedge core_clk) begin
   if (tile_rst) begin
-    beat_count       <= 2'd0;
-    write_entry      <= 2'd0;
-    ing_cells        <= 1'b0;
-    ing_framing      <= 1'b0;
-    lookup_req_valid <= 1'b0;
-    lookup_req_group <= 8'd0;
+    beat_count  <= 2'd0;
+    ing_cells   <= 1'b0;
+    ing_framing <= 1'b0;
   end else begin
     if (beat_accepted)
       beat_count <= beat_count + 2'd1;
-    if (final_beat)
+    ing_cells   <= final_beat;
+    ing_framing <= beat_accepted & (ing_tlast ^ (beat_count == 2'd3));
+  end
+end
+
+always @(posedge core_clk) begin
+  if (clear) begin
+    write_entry      <= 2'd0;
+    lookup_req_valid <= 1'b0;
+    lookup_req_group <= 8'd0;
+  end else begin
+    if (final_kept)
       write_entry <= write_entry + 2'd1;
-    ing_cells        <= final_beat;
-    ing_framing      <= beat_accepted & (ing_tlast ^ (beat_count == 2'd3));
-    lookup_req_valid <= first_beat;
-    if (first_beat)
+    lookup_req_valid <= first_kept;
+    if (first_kept)
       lookup_req_group <= ing_tuser;
   end
 end
@@ -100,7 +128,7 @@ end
 
 // Four entries of four 128-bit quarters. Each quarter has its own clock gate,
 // so a beat is written without a hold mux on the other quarters.
-wire [15:0]   quarter_write = {16{beat_accepted}} & (16'd1 << {write_entry, beat_count});
+wire [15:0]   quarter_write = {16{beat_kept}} & (16'd1 << {write_entry, beat_count});
 wire [2047:0] quarter_data;
 
 genvar q;
@@ -141,12 +169,12 @@ wire       drop;
 wire [1:0] free_index = beat1_pending ? launch_entry : head_entry;
 wire       free_valid = beat1_pending | drop;
 wire [3:0] free_select   = {4{free_valid}} & (4'b0001 << free_index);
-wire [3:0] write_select  = {4{final_beat}} & (4'b0001 << write_entry);
+wire [3:0] write_select  = {4{final_kept}} & (4'b0001 << write_entry);
 wire [3:0] lookup_select = {4{lookup_rsp_valid}} & (4'b0001 << lookup_entry);
 
 integer e;
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     entry_complete  <= 4'd0;
     entry_looked    <= 4'd0;
     entry_count     <= 3'd0;
@@ -164,8 +192,8 @@ always @(posedge core_clk) begin
           entry_looked[e] <= 1'b1;
       end
     end
-    entry_count     <= entry_count + {2'd0, first_beat} - {2'd0, free_valid};
-    lookups_pending <= lookups_pending + {2'd0, first_beat} - {2'd0, lookup_rsp_valid};
+    entry_count     <= entry_count + {2'd0, first_kept} - {2'd0, free_valid};
+    lookups_pending <= lookups_pending + {2'd0, first_kept} - {2'd0, lookup_rsp_valid};
     if (lookup_rsp_valid)
       lookup_entry <= lookup_entry + 2'd1;
   end
@@ -206,7 +234,7 @@ generate
 endgenerate
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     launch_ready <= 1'b0;
     drop_ready   <= 1'b0;
   end else begin
@@ -234,7 +262,7 @@ assign launch = launch_ready & ~bist_mode & ~mid_flags[4] & ~(|(mid_flags[3:0] &
 assign drop   = drop_ready;
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     head_entry    <= 2'd0;
     launch_entry  <= 2'd0;
     beat1_pending <= 1'b0;
@@ -267,7 +295,7 @@ generate
                                    credit_in[d] ? credit_up : credit_down;
 
     always @(posedge core_clk) begin
-      if (tile_rst) begin
+      if (clear) begin
         credit[5*d +: 5]          <= 5'd16;
         sequence_number[4*d +: 4] <= 4'd0;
       end else begin
@@ -302,7 +330,7 @@ always @* begin
 end
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     xa_out_valid <= 1'b0;
     xa_out_last  <= 1'b0;
     xa_out_side  <= 34'd0;
@@ -325,7 +353,7 @@ end
 
 integer t;
 always @(posedge core_clk) begin
-  if (!tile_rst) begin
+  if (!clear) begin
     assert (!(lookup_rsp_valid && (lookups_pending == 3'd0))) else $error("ingress: lookup response with no request pending");
     for (t = 0; t < 4; t = t + 1)
       assert (credit_next[6*t +: 6] <= 6'd16) else $error("ingress: credit for tile %0d out of range", t);

@@ -10,6 +10,7 @@ module lbs_intermediate #(
   input              tile_rst,
   input      [1:0]   tile_id,
   input      [2:0]   rot,
+  input              flush,
 
   // crossbar A link, registered here
   input      [255:0] xa_in_data,
@@ -54,6 +55,11 @@ localparam BITMAP_LSB = 32;
 localparam COUNT_LSB  = 36;
 localparam SOURCE_LSB = 40;
 
+// A flush drops every cell held here, as the reset does. It starts one cycle
+// after bist_mode, so the accesses of that cycle, which the collars no longer
+// pass to the macros, are discarded with the rest.
+wire clear = tile_rst | flush;
+
 // ----------------------------------------------------------------------------
 // Crossbar A input register
 // ----------------------------------------------------------------------------
@@ -64,7 +70,7 @@ reg         xa_in_last_q;
 reg [33:0]  xa_in_side_q;
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     xa_in_valid_q <= 1'b0;
     xa_in_last_q  <= 1'b0;
     xa_in_side_q  <= 34'd0;
@@ -81,22 +87,6 @@ always @(posedge core_clk) begin
 end
 
 // ----------------------------------------------------------------------------
-// Mode
-// ----------------------------------------------------------------------------
-
-// bist_mode reaches every collar through a large buffer tree, so arrivals
-// use this local copy. Cells in the pipeline when BIST starts are dropped by
-// the direct bist_mode term on the stage valids.
-reg functional;
-
-always @(posedge core_clk) begin
-  if (tile_rst)
-    functional <= 1'b0;
-  else
-    functional <= ~bist_mode;
-end
-
-// ----------------------------------------------------------------------------
 // Free list
 // ----------------------------------------------------------------------------
 
@@ -109,7 +99,7 @@ wire       arrive;
 
 lbs_free_list u_free_list (
   .core_clk    (core_clk),
-  .tile_rst    (tile_rst),
+  .tile_rst    (clear),
   .alloc       (arrive),
   .alloc_index (alloc_index),
   .free        (release_cell),
@@ -127,7 +117,7 @@ lbs_free_list u_free_list (
 // write goes to the bank parity that no read uses in that cycle.
 wire beat0_in = xa_in_valid_q & ~xa_in_last_q;
 
-assign arrive = beat0_in & ~rot[0] & functional;
+assign arrive = beat0_in & ~rot[0] & ~flush;
 
 wire [15:0] arrive_fanout   = xa_in_side_q[15:0];
 wire [15:0] arrive_sequence = xa_in_side_q[31:16];
@@ -152,14 +142,14 @@ reg  [63:0] new_entry;
 reg  [255:0] write_data;
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     write0_valid  <= 1'b0;
     write1_valid  <= 1'b0;
     enqueue_valid <= 1'b0;
   end else begin
-    write0_valid  <= arrive & ~bist_mode;
-    write1_valid  <= write0_valid & ~bist_mode;
-    enqueue_valid <= write1_valid & ~bist_mode;
+    write0_valid  <= arrive;
+    write1_valid  <= write0_valid;
+    enqueue_valid <= write1_valid;
   end
 end
 
@@ -193,12 +183,12 @@ wire [3:0]  queue_push;
 wire [3:0]  queue_not_empty;
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     pop_dest <= 2'd0;
     pop_now  <= 4'd0;
   end else begin
     pop_dest <= next_dest;
-    pop_now  <= (rot[0] & ~bist_mode) ? ((4'd1 << next_dest) & (queue_not_empty | queue_push)) : 4'd0;
+    pop_now  <= rot[0] ? ((4'd1 << next_dest) & (queue_not_empty | queue_push)) : 4'd0;
   end
 end
 
@@ -217,7 +207,7 @@ generate
       .ALMOST_FULL (QUEUE_DEPTH - 6)
     ) u_queue (
       .core_clk    (core_clk),
-      .tile_rst    (tile_rst),
+      .tile_rst    (clear),
       .push        (queue_push[q]),
       .push_index  (enqueue_index),
       .pop         (pop_now[q]),
@@ -244,10 +234,10 @@ reg [6:0] serve_index;
 reg [1:0] serve_dest;
 
 always @(posedge core_clk) begin
-  if (tile_rst)
+  if (clear)
     serve_valid <= 1'b0;
   else
-    serve_valid <= pop & ~bist_mode;
+    serve_valid <= pop;
 end
 
 always @(posedge core_clk) begin
@@ -292,15 +282,15 @@ reg [6:0]  send1_index;
 reg        send1_last;
 
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     read0_valid <= 1'b0;
     read1_valid <= 1'b0;
     send0_valid <= 1'b0;
     send1_valid <= 1'b0;
   end else begin
-    read0_valid <= serve_valid & ~bist_mode;
-    read1_valid <= read0_valid & ~bist_mode;
-    send0_valid <= read1_valid & ~bist_mode;
+    read0_valid <= serve_valid;
+    read1_valid <= read0_valid;
+    send0_valid <= read1_valid;
     send1_valid <= send0_valid;
   end
 end
@@ -453,7 +443,7 @@ reg [1:0]   read_bank;
 reg [255:0] read_data;
 
 always @(posedge core_clk) begin
-  if (tile_rst)
+  if (clear)
     read_pending <= 1'b0;
   else
     read_pending <= read0_valid | read1_valid;
@@ -472,7 +462,7 @@ end
 // Beat 0 leaves in a cycle with rot odd and beat 1 in the next cycle, so both
 // pass crossbar B's select in the slot for which pop_dest was computed.
 always @(posedge core_clk) begin
-  if (tile_rst) begin
+  if (clear) begin
     xb_out_valid <= 1'b0;
     xb_out_last  <= 1'b0;
     xb_out_side  <= 12'd0;
@@ -497,30 +487,30 @@ wire [1:0] launch_slot = xb_out_last ? rot[2:1] : next_slot;
 wire [1:0] launch_dest = tile_id + launch_slot;
 
 always @(posedge core_clk) begin
-  if (!tile_rst) assert (!(beat0_in && rot[0])) else $error("intermediate: crossbar A beat 0 in an odd cycle");
-  if (!tile_rst) assert (!(write0_valid && !(xa_in_valid_q && xa_in_last_q))) else $error("intermediate: crossbar A beat 1 missing");
-  if (!tile_rst) assert (!(pop && rot[0])) else $error("intermediate: pop in an odd cycle");
-  if (!tile_rst) assert ((bank_write & bank_read) == 4'd0) else $error("intermediate: cell buffer bank read and written in one cycle");
-  if (!tile_rst) assert (!(pop && write1_valid && pop_index == write1_index)) else $error("intermediate: residue read of the entry being written");
+  if (!clear) assert (!(beat0_in && rot[0])) else $error("intermediate: crossbar A beat 0 in an odd cycle");
+  if (!clear) assert (!(write0_valid && !(xa_in_valid_q && xa_in_last_q))) else $error("intermediate: crossbar A beat 1 missing");
+  if (!clear) assert (!(pop && rot[0])) else $error("intermediate: pop in an odd cycle");
+  if (!clear) assert ((bank_write & bank_read) == 4'd0) else $error("intermediate: cell buffer bank read and written in one cycle");
+  if (!clear) assert (!(pop && write1_valid && pop_index == write1_index)) else $error("intermediate: residue read of the entry being written");
 end
 
 // A queue holds distinct indices of allocated cells only.
 always @(posedge core_clk) begin
-  if (!tile_rst) assert ({2'd0, queue_count[5:0]} <= allocated) else $error("intermediate: queue 0 longer than the allocated count");
-  if (!tile_rst) assert ({2'd0, queue_count[11:6]} <= allocated) else $error("intermediate: queue 1 longer than the allocated count");
-  if (!tile_rst) assert ({2'd0, queue_count[17:12]} <= allocated) else $error("intermediate: queue 2 longer than the allocated count");
-  if (!tile_rst) assert ({2'd0, queue_count[23:18]} <= allocated) else $error("intermediate: queue 3 longer than the allocated count");
+  if (!clear) assert ({2'd0, queue_count[5:0]} <= allocated) else $error("intermediate: queue 0 longer than the allocated count");
+  if (!clear) assert ({2'd0, queue_count[11:6]} <= allocated) else $error("intermediate: queue 1 longer than the allocated count");
+  if (!clear) assert ({2'd0, queue_count[17:12]} <= allocated) else $error("intermediate: queue 2 longer than the allocated count");
+  if (!clear) assert ({2'd0, queue_count[23:18]} <= allocated) else $error("intermediate: queue 3 longer than the allocated count");
 end
 
 always @(posedge core_clk) begin
-  if (!tile_rst && serve_valid && !bist_mode) begin
+  if (!clear && serve_valid) begin
     assert ({1'b0, serve_count} == {3'd0, serve_bitmap[0]} + {3'd0, serve_bitmap[1]} + {3'd0, serve_bitmap[2]} + {3'd0, serve_bitmap[3]}) else $error("intermediate: residue copy count %0d disagrees with bitmap %b", serve_count, serve_bitmap);
     assert ((serve_bitmap & serve_dest_bit) != 4'd0) else $error("intermediate: residue bitmap %b lacks destination %0d", serve_bitmap, serve_dest);
   end
 end
 
 always @(posedge core_clk) begin
-  if (!tile_rst && xb_out_valid) begin
+  if (!clear && xb_out_valid) begin
     assert (xb_out_last == ~rot[0]) else $error("intermediate: crossbar B beat %0d in the wrong cycle", xb_out_last);
     assert (xb_out_side[11:10] == launch_dest) else $error("intermediate: copy destination %0d, computed %0d", xb_out_side[11:10], launch_dest);
   end

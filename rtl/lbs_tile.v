@@ -145,6 +145,24 @@ always @(posedge core_clk) begin
 end
 
 // ----------------------------------------------------------------------------
+// Datapath flush
+// ----------------------------------------------------------------------------
+
+// A BIST run discards every cell in the tile. The flush follows bist_mode_q
+// by one cycle and clears the ingress, intermediate and egress like a reset,
+// while the BIST engine and the rotation count run on. Every tile gets
+// bist_mode in the same cycle, so all of them leave the flush together and
+// nothing is in flight between tiles afterwards.
+reg flush;
+
+always @(posedge core_clk) begin
+  if (reset_q)
+    flush <= 1'b0;
+  else
+    flush <= bist_mode_q;
+end
+
+// ----------------------------------------------------------------------------
 // Ingress port
 // ----------------------------------------------------------------------------
 
@@ -155,6 +173,7 @@ lbs_ingress u_ingress (
   .rot               (rot),
   .scan_en           (scan_en),
   .bist_mode         (bist_mode_q),
+  .flush             (flush),
   .ing_tdata         (ing_tdata_q),
   .ing_tuser         (ing_tuser_q),
   .ing_tlast         (ing_tlast_q),
@@ -225,6 +244,7 @@ lbs_intermediate #(
   .tile_rst       (reset_q),
   .tile_id        (tile_id),
   .rot            (rot),
+  .flush          (flush),
   .xa_in_data     (xa_in_data),
   .xa_in_valid    (xa_in_valid),
   .xa_in_last     (xa_in_last),
@@ -260,6 +280,7 @@ lbs_egress u_egress (
   .slot_cycle     (rot[0]),
   .scan_en        (scan_en),
   .bist_mode      (bist_mode_q),
+  .flush          (flush),
   .xb_in_data     (xb_in_data_q),
   .xb_in_valid    (xb_in_valid_q),
   .xb_in_last     (xb_in_last_q),

@@ -38,6 +38,8 @@ reg          xb_in_last  = 1'b0;
 reg  [11:0]  xb_in_side  = 12'd0;
 reg          egr_tready  = 1'b0;
 reg          bist_mode   = 1'b0;
+reg          flush       = 1'b0;
+reg          flush_q     = 1'b0;
 
 wire [255:0] egr_tdata;
 wire [3:0]   egr_tuser;
@@ -53,6 +55,7 @@ lbs_egress dut (
   .slot_cycle     (rot[0]),
   .scan_en        (1'b0),
   .bist_mode      (bist_mode),
+  .flush          (flush),
   .xb_in_data     (xb_in_data),
   .xb_in_valid    (xb_in_valid),
   .xb_in_last     (xb_in_last),
@@ -116,6 +119,16 @@ always @(posedge clk) begin
   for (s = 0; s < 4; s = s + 1)
     if (credit_out[s])
       credits[s] = credits[s] + 1;
+
+  // a flush takes every copy not yet delivered and starts the credits and
+  // sequence numbers again
+  if (flush && !flush_q) begin
+    pool_size = 0;
+    for (s = 0; s < 4; s = s + 1) begin
+      credits[s]  = 16;
+      next_seq[s] = 0;
+    end
+  end
 
   // phases: random load, full load with tready high, random load again
   heavy = (cycle >= 1500 && cycle < 2500);
@@ -183,8 +196,30 @@ reg  [255:0] held_data;
 reg          held_valid   = 1'b0;
 reg  [3:0]   cell_mask;
 reg          bist_seen    = 1'b0;
+integer      lost         = 0;
+integer      kept         = 0;
+integer      kept_source  = -1;
+reg          stalled      = 1'b0;
 
 always @(posedge clk) begin
+  // At the first flush cycle only a cell whose beat 0 is offered survives.
+  if (flush && !flush_q) begin
+    kept_source = -1;
+    if (egr_tvalid && !egr_tlast) begin
+      kept_source = egr_tdata[127:96];
+      kept        = kept + 1;
+    end
+    for (s = 0; s < 4; s = s + 1) begin
+      if (s == kept_source && order_head[s] != order_tail[s]) begin
+        lost          = lost + order_tail[s] - order_head[s] - 1;
+        order_tail[s] = order_head[s] + 1;
+      end else begin
+        lost          = lost + order_tail[s] - order_head[s];
+        order_tail[s] = order_head[s];
+      end
+    end
+  end
+
   // AXI4-Stream: a beat that was not taken stays unchanged
   if (held_valid && (!egr_tvalid || egr_tdata !== held_data)) begin
     $error("egress beat changed before it was accepted");
@@ -223,15 +258,20 @@ always @(posedge clk) begin
 
   // A stalled stream fills the FIFO before the BIST window, so ready cells wait
   // in the reorder buffer with no read in flight when bist_mode rises. The
-  // stream restarts inside the window, where no release may start.
+  // stall starts on an offered beat 0, which the flush must keep with its
+  // beat 1. The stream restarts inside the window, where no release may start.
+  if (cycle >= 2900 && !stalled && egr_tvalid && !egr_tlast && !egr_tready)
+    stalled = 1'b1;
   if (cycle >= 1500 && cycle < 2500)
     egr_tready <= 1'b1;
-  else if (cycle >= 2900 && cycle < 3050)
+  else if (stalled && cycle < 3050)
     egr_tready <= 1'b0;
   else
     egr_tready <= ($urandom % 3 != 0);
 
   bist_mode <= (cycle >= 3000 && cycle < 3100);
+  flush     <= rst ? 1'b0 : bist_mode;
+  flush_q   <= flush;
   if (bist_mode)
     bist_seen <= 1'b1;
   if (bist_mode && bist_seen && credit_out != 4'd0) begin
@@ -249,9 +289,9 @@ initial begin
   for (s = 0; s < 4; s = s + 1)
     if (order_head[s] != order_tail[s] || credits[s] != 16)
       errors = errors + 1;
-  if (received != generated)
+  if (received + lost != generated || kept != 1 || lost == 0)
     errors = errors + 1;
-  $display("egress: %0d copies generated, %0d delivered, %0d received, %0d cells in 800 cycles at full load, %0d errors", generated, delivered, received, heavy_cells, errors);
+  $display("egress: %0d copies generated, %0d delivered, %0d received, %0d lost in the flush, %0d kept, %0d cells in 800 cycles at full load, %0d errors", generated, delivered, received, lost, kept, heavy_cells, errors);
   if (errors == 0)
     $display("PASS");
   else

@@ -45,6 +45,7 @@ reg  [15:0]  lookup_rsp_fanout;
 reg  [19:0]  peer_full;
 reg  [3:0]   credit_in;
 reg          bist_mode = 1'b0;
+reg          flush     = 1'b0;
 
 wire         ing_tready;
 wire         lookup_req_valid;
@@ -70,6 +71,7 @@ lbs_ingress dut (
   .rot               (rot),
   .scan_en           (1'b0),
   .bist_mode         (bist_mode),
+  .flush             (flush),
   .ing_tdata         (ing_tdata),
   .ing_tuser         (ing_tuser),
   .ing_tlast         (ing_tlast),
@@ -118,7 +120,9 @@ integer sent_cells   = 0;
 integer sent_beat    = 0;
 integer framing_seen = 0;
 integer cells_seen   = 0;
+integer bist_start   = 0;
 localparam BAD_TLAST_CELL = 9;
+localparam BIST_CYCLES    = 100;
 
 always @(posedge clk) begin
   if (!rst) begin
@@ -136,8 +140,13 @@ always @(posedge clk) begin
       pin_tlast  <= (sent_beat == 3) ^ (sent_cells == BAD_TLAST_CELL && sent_beat == 1);
     end
   end
-  bist_mode <= (cycle >= 1000 && cycle < 1100);
-  if (cycle >= 1002 && cycle < 1101 && ing_tready)
+  // The run starts in the middle of a cell, so that the cell is finished
+  // after the run and discarded.
+  if (bist_start == 0 && cycle >= 1600 && sent_beat == 2)
+    bist_start = cycle;
+  bist_mode <= (bist_start != 0 && cycle < bist_start + BIST_CYCLES);
+  flush     <= rst ? 1'b0 : bist_mode;
+  if (bist_start != 0 && cycle >= bist_start + 2 && cycle < bist_start + BIST_CYCLES + 2 && ing_tready)
     $error("ing_tready high during bist_mode");
   if (ing_framing)
     framing_seen = framing_seen + 1;
@@ -170,7 +179,7 @@ always @(posedge clk) begin
     lookup_rsp_fanout <= group_fanout(lookup_group[lookup_head % 16]);
     lookup_head = lookup_head + 1;
   end
-  if ($test$plusargs("spurious_lookup") && cycle == 1080)
+  if ($test$plusargs("spurious_lookup") && cycle == CYCLES - 50)
     lookup_rsp_valid <= 1'b1;
 end
 
@@ -214,6 +223,7 @@ end
 integer      expect_cell = 0;
 integer      launched    = 0;
 integer      dropped     = 0;
+integer      flushed     = 0;
 integer      errors      = 0;
 reg  [3:0]   sequence_model [0:3];
 reg  [255:0] beat0_data;
@@ -231,6 +241,22 @@ end
 
 always @(posedge clk) begin
   flags_prev <= peer_full;
+
+  // Halfway through the run every cell not launched is gone, the open one
+  // included, and the credits and sequence numbers start again.
+  if (bist_start != 0 && cycle == bist_start + BIST_CYCLES / 2) begin
+    if (sent_beat == 0) begin
+      $error("no cell open during the run");
+      errors = errors + 1;
+    end
+    flushed     = sent_cells + 1 - expect_cell;
+    expect_cell = sent_cells + 1;
+    for (d = 0; d < 4; d = d + 1) begin
+      sequence_model[d] = 4'd0;
+      returns[d]        = outstanding[d];
+    end
+  end
+
   if (!rst && xa_out_valid && !xa_out_last) begin
     while (group_fanout(8'(expect_cell % 8)) == 16'd0) begin
       expect_cell = expect_cell + 1;
@@ -294,7 +320,7 @@ initial begin
   end
   if (expect_cell != sent_cells || cells_seen != sent_cells || framing_seen != 1)
     errors = errors + 1;
-  $display("ingress: %0d cells sent, %0d launched, %0d dropped, %0d framing pulses, %0d errors", sent_cells, launched, dropped, framing_seen, errors);
+  $display("ingress: %0d cells sent, %0d launched, %0d dropped, %0d flushed, %0d framing pulses, %0d errors", sent_cells, launched, dropped, flushed, framing_seen, errors);
   if (errors == 0)
     $display("PASS");
   else

@@ -29,6 +29,7 @@ FAULTS := queue:push.into.a.full.queue \
           launch:in.the.wrong.cycle \
           rotation:beat.0.in.an.odd.cycle \
           beat1:beat.1.missing \
+          noflush:lacks.destination\|disagrees.with.bitmap \
           data:BENCH.ERROR.*data.differs
 
 .PHONY: all lint sim faults clean

@@ -36,6 +36,15 @@ wire [4:0]   mid_full_out;
 wire [3:0]   bist_fail_buf;
 wire         bist_fail_res;
 
+// BIST run, with every residue entry and cell buffer word written to ones in
+// place of the march
+reg          bist_mode  = 1'b0;
+reg          flush      = 1'b0;
+reg          flush_q    = 1'b0;
+reg  [7:0]   bist_left  = 8'd0;
+reg          bist_write = 1'b0;
+reg  [6:0]   bist_addr  = 7'd0;
+
 lbs_intermediate #(
   .QUEUE_DEPTH (QUEUE_DEPTH)
 ) dut (
@@ -43,6 +52,7 @@ lbs_intermediate #(
   .tile_rst       (tile_rst),
   .tile_id        (2'(tile)),
   .rot            (rot),
+  .flush          (flush),
   .xa_in_data     (xa_in_data),
   .xa_in_valid    (xa_in_valid),
   .xa_in_last     (xa_in_last),
@@ -52,17 +62,17 @@ lbs_intermediate #(
   .xb_out_last    (xb_out_last),
   .xb_out_side    (xb_out_side),
   .mid_full_out   (mid_full_out),
-  .bist_mode      (1'b0),
-  .bist_ce_buf    (4'd0),
-  .bist_we_buf    (4'd0),
-  .bist_addr_buf  (6'd0),
-  .bist_code_buf  (5'd0),
+  .bist_mode      (bist_mode),
+  .bist_ce_buf    ({4{bist_write}}),
+  .bist_we_buf    ({4{bist_write}}),
+  .bist_addr_buf  (bist_addr[5:0]),
+  .bist_code_buf  (5'b11000),
   .bist_check_buf (4'd0),
   .bist_fail_buf  (bist_fail_buf),
-  .bist_ce_res    (1'b0),
-  .bist_we_res    (1'b0),
-  .bist_addr_res  (7'd0),
-  .bist_code_res  (5'd0),
+  .bist_ce_res    (bist_write),
+  .bist_we_res    (bist_write),
+  .bist_addr_res  (bist_addr),
+  .bist_code_res  (5'b11000),
   .bist_check_res (1'b0),
   .bist_fail_res  (bist_fail_res)
 );
@@ -113,6 +123,8 @@ integer max_queue       = 0;
 integer max_allocated   = 0;
 integer flag_stalls     = 0;
 integer buffer_flagged  = 0;
+integer flushed_cells   = 0;
+integer flush_allocated = 0;
 
 task automatic fail(input string message);
   begin
@@ -129,8 +141,10 @@ endtask
 
 // 0 directed fanouts with idle gaps, 1 random back to back, 2 broadcast back
 // to back, 3 unicast back to back, 4 unicast to three tiles, which fills the
-// cell buffer at the largest depth, 5 drain
-localparam PHASES = 6;
+// cell buffer at the largest depth and has a BIST run in its middle, 5 drain
+localparam PHASES      = 6;
+localparam BIST_SLOT   = 300;
+localparam BIST_CYCLES = 140;
 integer phase_length [0:PHASES-1] = '{120, 300, 150, 100, 600, 400};
 integer phase        = 0;
 integer phase_slots  = 0;
@@ -198,12 +212,55 @@ always @(posedge core_clk) begin : model
   reg [15:0] sequence_field;
   reg [255:0] beat0;
   reg [255:0] beat1;
+  reg         in_bist;
 
   if (!tile_rst) begin
 
+    // BIST run: nothing leaves once the flush has passed the copy pipeline,
+    // and the port is empty when the flush ends
+    in_bist = bist_mode || flush;
+    if (flush && !flush_q) begin
+      for (k = 0; k < cells; k = k + 1)
+        if (cell_left[k] != 0) begin
+          flushed_cells = flushed_cells + 1;
+          copies_in = copies_in - cell_left[k];
+          cell_left[k] = 0;
+        end
+      for (k = 0; k < 16; k = k + 1) begin
+        expect_cell[k] = -1;
+        arrive_cell[k] = -1;
+      end
+      for (k = 0; k < 128; k = k + 1)
+        owner[k] = -1;
+      for (d = 0; d < 4; d = d + 1)
+        queue_head[d] = queue_tail[d];
+      beat1_cell = -1;
+      flush_allocated = int'(dut.allocated);
+    end
+    if (flush && flush_q && bist_left < BIST_CYCLES - 6 && xb_out_valid !== 1'b0)
+      fail("crossbar B beat during the flush");
+    if (!flush && flush_q) begin
+      if (dut.allocated != 0)
+        fail($sformatf("%0d indices allocated after the flush", dut.allocated));
+      for (k = 0; k < 4; k = k + 1)
+        if (dut.queue_count[6*k +: 6] != 0)
+          fail($sformatf("queue %0d not empty after the flush", k));
+    end
+    flush_q <= flush;
+    flush   <= (fault == "noflush") ? 1'b0 : bist_mode;
+    bist_mode  <= (bist_left != 8'd0);
+    bist_write <= (bist_left != 8'd0);
+    bist_addr  <= bist_left[6:0];
+    if (bist_left != 8'd0)
+      bist_left <= bist_left - 8'd1;
+    else if (phase == 4 && phase_slots == BIST_SLOT && rot[0] && !in_bist)
+      bist_left <= 8'(BIST_CYCLES);
+
     // crossbar B output
-    e = expect_cell[cycle % 16];
-    if (e >= 0) begin
+    e = in_bist ? -1 : expect_cell[cycle % 16];
+    if (in_bist) begin
+      expect_cell[cycle % 16] = -1;
+    end else if (e >= 0) begin
       d = expect_dest[cycle % 16];
       side = {d[1:0], cell_source[e], cell_sequence[e][4*d +: 4], cell_fanout[e][4*d +: 4]};
       if (xb_out_valid !== 1'b1 || xb_out_last !== 1'b0)
@@ -253,11 +310,11 @@ always @(posedge core_clk) begin : model
     // allocation and index reuse
     e = arrive_cell[cycle % 16];
     arrive_cell[cycle % 16] = -1;
-    if (dut.arrive && e < 0)
+    if (!in_bist && dut.arrive && e < 0)
       fail("allocation without a cell");
-    else if (!dut.arrive && e >= 0)
+    else if (!in_bist && !dut.arrive && e >= 0)
       fail($sformatf("cell %0d not taken", e));
-    else if (dut.arrive) begin
+    else if (!in_bist && dut.arrive) begin
       index = int'(dut.alloc_index);
       k = owner[index];
       if (k >= 0) begin
@@ -271,7 +328,7 @@ always @(posedge core_clk) begin : model
     end
 
     // reference pop, one slot per queue in the rotation
-    if (!rot[0]) begin
+    if (!rot[0] && !in_bist) begin
       d = (tile + int'(rot[2:1]) + 3) % 4;
       if (queue_head[d] != queue_tail[d] && queue_ready[d][queue_head[d]] <= cycle) begin
         expect_cell[(cycle + 5) % 16] = queue_cell[d][queue_head[d]];
@@ -299,7 +356,7 @@ always @(posedge core_clk) begin : model
       fanout = 16'h0F00;
       send_now = 1'b1;
       late_pending = 1'b0;
-    end else if (!rot[0] && want_send()) begin
+    end else if (!rot[0] && want_send() && !in_bist && bist_left == 8'd0) begin
       fanout = next_fanout();
       for (k = 0; k < 4; k = k + 1)
         bitmap[k] = |fanout[4*k +: 4];
@@ -521,6 +578,9 @@ initial begin : sequencer
   $display("tile %0d, QUEUE_DEPTH %0d: %0d cycles, %0d cells, %0d copies in, %0d out", tile, QUEUE_DEPTH, cycle, cells, copies_in, copies_out);
   $display("copies in consecutive slots %0d, index reuses %0d, shortest reuse gap %0d cycles", adjacent_copies, reuse_count, reuse_gap_min);
   $display("largest queue %0d, most allocated %0d, sends held by flags %0d, buffer flag cycles %0d", max_queue, max_allocated, flag_stalls, buffer_flagged);
+  $display("BIST flush dropped %0d cells with %0d indices allocated", flushed_cells, flush_allocated);
+  if (flushed_cells == 0)
+    fail("the BIST flush dropped no cell");
   if (errors != 0)
     $fatal(1, "FAIL: %0d errors", errors);
   $display("PASS");
