@@ -35,9 +35,9 @@ module lbs_bist_ctrl (
   input      [1:0]   table_bist_fail
 );
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Crossings
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   // The results keep their own reset from trst_n, because the usual step after
   // a run is a core reset and it must not erase them.
@@ -76,9 +76,9 @@ module lbs_bist_ctrl (
     start_request <= start_level ^ start_level_q;
   end
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Run control
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   // A TAP reset toggles the start level back to 0, which is ignored here.
   wire start_accept = start_request & ~bist_mode & ~core_rst & ~result_rst;
@@ -103,9 +103,9 @@ module lbs_bist_ctrl (
     end
   end
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Group-table march
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   // Starts in the same cycle as bist_mode, so that its done is low for the
   // whole run and covers the stale done of the tiles from an earlier run.
@@ -129,9 +129,9 @@ module lbs_bist_ctrl (
     .fail_addr (table_fail_addr)
   );
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Results
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   // The results follow the engines during a run and freeze with done. A start
   // that arrives during a core reset clears them without starting a run.

@@ -27,15 +27,17 @@ module lbs_march_engine #(
   output reg [MACROS*ADDR_BITS-1:0] fail_addr
 );
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Algorithm
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   // Background codes {invert, solid, stripe[2:0]}
-  localparam [4:0] CHECKERBOARD = 5'b00000;
+  localparam [4:0] CHECKERBOARD         = 5'b00000;
   localparam [4:0] INVERSE_CHECKERBOARD = 5'b10000;
+  localparam [4:0] ZEROS                = 5'b01000;
+  localparam [4:0] ONES                 = 5'b11000;
 
-  // Stripe k has width 2**k, up to half the word.
+  // Stripe k is 2**k columns wide, up to half the word
   localparam STRIPES = (WIDTH >= 256) ? 7 : (WIDTH >= 128) ? 6 : (WIDTH >= 64) ? 5 : 4;
 
   // Words of 64 bits and more also read every stripe inverted and both solid
@@ -45,10 +47,10 @@ module lbs_march_engine #(
 
   // Elements: 0 write, 1 to 4 March C- pairs, then one pair per list step
   // and a final read.
-  localparam ELEMENTS = 5 + LIST_LENGTH;
-  localparam [4:0] LAST_ELEMENT = ELEMENTS - 1;
-  localparam [31:0] WORDS_LESS_ONE = WORDS - 1;
-  localparam [ADDR_BITS-1:0] TOP_ADDRESS = WORDS_LESS_ONE[ADDR_BITS-1:0];
+  localparam                 ELEMENTS       = 5 + LIST_LENGTH;
+  localparam [4:0]           LAST_ELEMENT   = ELEMENTS - 1;
+  localparam [31:0]          WORDS_LESS_ONE = WORDS - 1;
+  localparam [ADDR_BITS-1:0] TOP_ADDRESS    = WORDS_LESS_ONE[ADDR_BITS-1:0];
 
   function [4:0] list_code;
     input [4:0] position;
@@ -59,9 +61,9 @@ module lbs_march_engine #(
       end else if (!COMPLEMENTS) begin
         list_code = {2'b00, position[2:0]};
       end else if (position == 2 * STRIPES + 1) begin
-        list_code = 5'b01000;
+        list_code = ZEROS;
       end else if (position == 2 * STRIPES + 2) begin
-        list_code = 5'b11000;
+        list_code = ONES;
       end else begin
         stripe = position[3:1] + {2'b00, position[0]};
         list_code = {~position[0], 1'b0, stripe};
@@ -84,9 +86,9 @@ module lbs_march_engine #(
     end
   endfunction
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Sequencer
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   reg                 active;
   reg                 busy;
@@ -137,9 +139,9 @@ module lbs_march_engine #(
     end
   end
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Collar drive
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
     if (rst) begin
@@ -157,9 +159,9 @@ module lbs_march_engine #(
     end
   end
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Fail capture
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   // The collar flags a read two cycles after the op leaves these registers and
   // the flag is registered once more here, so the address is delayed by three.
@@ -207,9 +209,9 @@ module lbs_march_engine #(
     end
   end
 
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Done
-  // ----------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
     if (rst) begin
