@@ -7,7 +7,7 @@ include = "signoff/lbs_tile.limits.toml"
 design  = "designs/lbs_tile.json"
 
 [files]
-synth = "build/lbs_tile/1_synth.v"
+synth = "build/lbs_tile/synth.v"
 odb   = "build/lbs_tile/final.odb"
 gds   = "build/lbs_tile/final.gds"
 
