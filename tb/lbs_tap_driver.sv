@@ -81,6 +81,68 @@ module lbs_tap_driver (
     step(0, 0, ignored);
   endtask
 
+  // Scans that stop in Pause at bit pause_at, or pass Capture without shifting
+  task automatic shift_ir_paused(input logic [3:0] instruction, input int pause_at, output logic [3:0] captured);
+    logic ignored;
+    aborted = 0;
+    step(1, 0, ignored);
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+    step(0, 0, ignored);
+    for (int i = 0; i < 4; i++) begin
+      step(i == 3 || i == pause_at, instruction[i], captured[i]);
+      if (i == pause_at && i != 3) begin
+        step(0, 0, ignored);
+        step(0, 0, ignored);
+        step(1, 0, ignored);
+        step(0, 0, ignored);
+      end
+    end
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+  endtask
+
+  task automatic shift_dr_paused(input int length, input logic [255:0] data_in, input int pause_at,
+                                 output logic [255:0] data_out);
+    logic ignored;
+    aborted  = 0;
+    data_out = 0;
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+    step(0, 0, ignored);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_at, data_in[i], data_out[i]);
+      if (i == pause_at && i != length - 1) begin
+        step(0, 0, ignored);
+        step(0, 0, ignored);
+        step(0, 0, ignored);
+        step(1, 0, ignored);
+        step(0, 0, ignored);
+      end
+    end
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+  endtask
+
+  task automatic capture_update_ir();
+    logic ignored;
+    step(1, 0, ignored);
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+    step(1, 0, ignored);
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+  endtask
+
+  task automatic capture_update_dr();
+    logic ignored;
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+    step(1, 0, ignored);
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+  endtask
+
   task automatic idle(input int cycles);
     logic ignored;
     repeat (cycles) step(0, 0, ignored);

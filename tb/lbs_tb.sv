@@ -897,6 +897,23 @@ module lbs_tb;
       if (out[0] !== 1'b0 || out[23:1] !== pattern[22:0])
         fail($sformatf("instruction %b does not act as BYPASS: sent %06h, got %06h", codes[i], pattern[23:0], out[23:0]));
     end
+
+    // pauses in both scans, and an instruction scan without shifts
+    begin
+      logic [3:0] captured;
+      u_tap.shift_ir_paused(4'b1111, 1, captured);
+      if (captured !== 4'b0001) fail($sformatf("TAP instruction register captured %b in a paused scan", captured));
+      u_tap.shift_ir_paused(4'b0001, 2, captured);
+      u_tap.shift_dr_paused(32, 0, 13, out);
+      if (out[31:0] !== LBS_IDCODE) fail($sformatf("IDCODE read %08h in a paused scan", out[31:0]));
+      u_tap.load(4'b1111);
+      u_tap.capture_update_ir();
+      u_tap.capture_update_dr();
+      u_tap.shift_dr(32, 0, out);
+      if (out[31:0] !== LBS_IDCODE)
+        fail($sformatf("scan after an instruction update without shifts read %08h, expected IDCODE", out[31:0]));
+    end
+
     u_tap.read_status(status);
     if (status !== 0) fail($sformatf("MBIST_STATUS %08h before any run", status));
     u_axil.expect_read(12'h004, 0, 2'b00, " (BIST status before any run)");
