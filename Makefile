@@ -157,7 +157,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 # Floorplan, macros, taps, power grid and scan flops
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $$($(1)_EXTRA_FLOORPLAN_INPUTS) FORCE
 	$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_B)/instances.tcl \
-	  $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl) \
+	  flow/common/pins.tcl flow/common/scan_swap.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $$($(1)_EXTRA_FLOORPLAN_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Floorplan \
 	  flow/common/platform.mk:Design flow/common/platform.mk:Floorplan \
@@ -173,7 +173,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 # Placement
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
-	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc \
+	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc flow/common/supplies.tcl \
 	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Placement \
 	  flow/common/platform.mk:Design flow/common/platform.mk:Placement \
 	  "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"

@@ -78,3 +78,6 @@ export MACRO_ROWS_HALO_Y      = 1.08
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+
+# Cells added by repair get their supply pins connected
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/supplies.tcl

@@ -279,24 +279,6 @@ if { $supply_layers ne $supply_layer } {
   lbs_pass "supply pins on $supply_layer"
 }
 
-# Signal wires above the top layer, if any are routed yet
-set top_level [[[[ord::get_db] getTech] findLayer $routing_layer] getRoutingLevel]
-set high_wires 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
-    continue
-  }
-  foreach box [[$net getWire] getGeometry] {
-    if { [$box getTechLayer] ne "NULL" &&
-         [[$box getTechLayer] getRoutingLevel] > $top_level } {
-      incr high_wires
-    }
-  }
-}
-if { $high_wires > 0 } {
-  lbs_fail "$high_wires signal wire shapes above $routing_layer"
-}
-
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

@@ -20,7 +20,9 @@ set mode $::env(SIGNOFF_MODE)
 # SDC objects
 # ----------------------------------------------------------------------------
 
-# Every object query of the SDC must match something, unless it says -quiet
+# Every object query of the SDC must match something, unless it says
+# -quiet. The global names are links to the sta namespace, so both lead
+# to the wrapper.
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
   rename ::sta::$command ::sta::lbs_unwrapped_$command
@@ -30,6 +32,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
       lappend ::unmatched "COMMAND $args"
     }
     return $result
+  }]
+  if { [info commands ::$command] ne "" } {
+    rename ::$command ""
+  }
+  proc ::$command { args } [string map [list COMMAND $command] {
+    return [uplevel 1 [list ::sta::COMMAND {*}$args]]
   }]
 }
 lbs_read_sdc
@@ -91,9 +99,8 @@ foreach inst $macros {
     }
   }
 }
-set violations [check_placement -verbose]
-if { $violations != 0 } {
-  lbs_fail "check_placement finds $violations violations"
+if { [catch { check_placement -verbose } message] } {
+  lbs_fail "check_placement: $message"
 }
 
 # ----------------------------------------------------------------------------
