@@ -80,7 +80,9 @@ module lbs_bist_ctrl (
   // Run control
   // --------------------------------------------------------------------------
 
-  // A TAP reset toggles the start level back to 0, which is ignored here.
+  // A TAP reset returns the start toggle to 0. With trst_n held for its
+  // minimum time, that edge arrives while result_rst is still asserted and is
+  // ignored.
   wire start_accept = start_request & ~bist_mode & ~core_rst & ~result_rst;
 
   wire        table_done;
