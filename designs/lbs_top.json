@@ -23,9 +23,11 @@
     "plusargs": [
       "+test=workload",
       "+test=broadcast",
+      "+test=broadcast +seed=2",
       "+test=axil",
       "+test=bist",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure"
