@@ -20,7 +20,6 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 STAMP         = python3 $(LBS_ROOT)/flow/scripts/stamp.py
-OPENROAD      = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys -V 2>/dev/null)
 
 # ----------------------------------------------------------------------------
@@ -173,7 +172,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 # Placement
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
-	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc flow/common/supplies.tcl \
+	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc flow/common/supplies.tcl flow/common/scan_enable.tcl \
 	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Placement \
 	  flow/common/platform.mk:Design flow/common/platform.mk:Placement \
 	  "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"

@@ -53,7 +53,7 @@ export ABC_AREA               = 0
 
 # Wrappers kept as modules, and listed by instance path for later stages
 export SYNTH_CANONICALIZE_TCL = $(LBS_ROOT)/flow/synth/canonicalize.tcl
-export LBS_HIERARCHY_MODULES  = lbs_sync lbs_reset_sync lbs_tap
+export LBS_HIERARCHY_MODULES  = lbs_sync lbs_reset_sync lbs_tap lbs_keep_reg
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -79,5 +79,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-# Cells added by repair get their supply pins connected
+# Repair sees the scan enable network, and cells added by repair get
+# their supply pins connected
+export PRE_GLOBAL_PLACE_TCL              = $(LBS_ROOT)/flow/common/scan_enable.tcl
+export PRE_RESIZE_TCL                    = $(LBS_ROOT)/flow/common/scan_enable.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(LBS_ROOT)/flow/common/scan_enable.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/supplies.tcl

@@ -63,3 +63,8 @@ export CORE_AREA              = 1.08 1.08 1273.968 215.73
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# The placer's own congestion estimate counts the tiles, over which the
+# top has only M7, and inflated cells for 40% overflowed tiles. Global
+# routing after placement showed no overflow in any band or channel.
+export GPL_ROUTABILITY_DRIVEN = 0

@@ -29,8 +29,8 @@ foreach scene {slow fast} {
   set wns [sta::worst_slack -scene $scene -max]
   set tns [sta::total_negative_slack -scene $scene -max]
   set hold [sta::worst_slack -scene $scene -min]
-  puts $report [format "  %-5s setup WNS %9.1f  TNS %12.1f  hold WNS %9.1f" \
-                  $scene [expr {min($wns, 0)}] $tns [expr {min($hold, 0)}]]
+  puts $report [format "  %-5s setup WNS %8.1f  TNS %10.1f  worst %8.1f    hold WNS %8.1f" \
+                  $scene [expr {min($wns, 0)}] $tns $wns [expr {min($hold, 0)}]]
 }
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end \
   > $outdir/place_setup_endpoints.txt
