@@ -63,6 +63,7 @@ reg         read1_pending;
 
 wire [63:0] set_select   = {64{write_beat1}} & (64'd1 << write_address);
 wire [63:0] clear_select = {64{read0_pending}} & (64'd1 << read_address);
+wire [63:0] mask_select  = {64{write_beat0}} & (64'd1 << write_address);
 
 integer i;
 always @(posedge core_clk) begin
@@ -78,11 +79,19 @@ always @(posedge core_clk) begin
   end
 end
 
+// The mask is written through a decoded select, not a part-select at a
+// variable offset. Yosys turns that form into a shift by a negative amount,
+// which its Verilog writer emits as a part-select that Verilator misreads.
+integer k;
 always @(posedge core_clk) begin
-  if (clear)
+  if (clear) begin
     entry_mask <= 256'd0;
-  else if (write_beat0)
-    entry_mask[4*write_address +: 4] <= side_mask;
+  end else begin
+    for (k = 0; k < 64; k = k + 1) begin
+      if (mask_select[k])
+        entry_mask[4*k +: 4] <= side_mask;
+    end
+  end
 end
 
 // ----------------------------------------------------------------------------
@@ -241,6 +250,7 @@ reg        read_beat;
 
 wire [5:0]    fifo_write = {6{~flush}} & (({6{fill0_pending}} & (6'd1 << {fill_cell, 1'b0}))
                                         | ({6{fill1_pending}} & (6'd1 << {fill_cell, 1'b1})));
+wire [2:0]    mask_write = {3{fill0_pending}} & (3'd1 << fill_cell);
 wire [1535:0] fifo_data;
 
 genvar f;
@@ -312,8 +322,10 @@ always @(posedge core_clk) begin
   end else begin
     fill0_pending <= read0_pending;
     fill1_pending <= fill0_pending;
-    if (fill0_pending)
-      fifo_mask[4*fill_cell +: 4] <= read_mask;
+    for (j = 0; j < 3; j = j + 1) begin
+      if (mask_write[j])
+        fifo_mask[4*j +: 4] <= read_mask;
+    end
     if (fill1_pending)
       fill_cell <= (fill_cell == 2'd2) ? 2'd0 : fill_cell + 2'd1;
     for (j = 0; j < 6; j = j + 1) begin

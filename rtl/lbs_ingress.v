@@ -199,9 +199,14 @@ always @(posedge core_clk) begin
   end
 end
 
+// Written through lookup_select, because Yosys reads a part-select at a
+// variable offset as a negative shift that Verilator misreads once written out
+integer f;
 always @(posedge core_clk) begin
-  if (lookup_rsp_valid)
-    entry_fanout[16*lookup_entry +: 16] <= lookup_rsp_fanout;
+  for (f = 0; f < 4; f = f + 1) begin
+    if (lookup_select[f])
+      entry_fanout[16*f +: 16] <= lookup_rsp_fanout;
+  end
 end
 
 // ----------------------------------------------------------------------------
