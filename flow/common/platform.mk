@@ -79,9 +79,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-# Repair sees the scan enable network, and cells added by repair get
-# their supply pins connected
+# Design repair buffers the scan enable network. Timing repair reads the
+# SDC afresh, with scan_en held, and cells added by repair get their
+# supply pins connected.
 export PRE_GLOBAL_PLACE_TCL              = $(LBS_ROOT)/flow/common/scan_enable.tcl
 export PRE_RESIZE_TCL                    = $(LBS_ROOT)/flow/common/scan_enable.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(LBS_ROOT)/flow/common/scan_enable.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/supplies.tcl

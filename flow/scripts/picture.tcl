@@ -17,7 +17,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 # Standard cells are below a pixel at this size, so their density is shown
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement ShowLegend 0
 gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4
 
