@@ -872,6 +872,8 @@ module lbs_tb;
     for (int p = 0; p < 4; p++) if (tready_last_low[p] > length) length = tready_last_low[p];
   endtask
 
+  localparam int HOLD_GROUP = 8'hE0;
+
   task automatic test_bist();
     logic [255:0] out;
     logic [30:0]  status;
@@ -1033,6 +1035,221 @@ module lbs_tb;
     start_traffic(6, 1, 70);
     wait_cycles(500);
     drain("traffic after BIST");
+
+    // a cell whose first beat is offered when a run starts is completed
+    begin
+      longint cells_before;
+      int     waited;
+      int     length_held;
+
+      program_group(HOLD_GROUP, 16'h0001);
+      sink[0].force_ready = 0;
+      queue_cells(1, HOLD_GROUP, 1);
+      waited = 0;
+      while (!s_egr_tvalid[0] && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!s_egr_tvalid[0]) fail("egr0 never offered the cell to be held across a BIST start");
+      cells_before = sink[0].cells;
+
+      for (int p = 0; p < 4; p++) tready_last_low[p] = 0;
+      u_tap.start_bist();
+      waited = 0;
+      while (s_ing_tready[0] && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (s_ing_tready[0]) fail("ing0_tready still high 200 cycles after a BIST start");
+      bist_from  = cycle;
+      bist_until = bist_from + (length_first * 4) / 5;
+      wait_cycles(100);
+      if (!s_egr_tvalid[0] || s_egr_tlast[0])
+        fail("egr0 no longer offers the first beat of the held cell while BIST runs");
+
+      sink[0].force_ready = 1;
+      wait_cycles(20);
+      if (sink[0].cells != cells_before + 1 || sink[0].have_first)
+        fail("egr0 did not complete the cell whose first beat it offered when BIST started");
+      bist_wait_core_done(length_held);
+      drain("cell held across a BIST start");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: bist_fault
+  // ==========================================================================
+
+  // Stuck-at faults that the macro models plant from +mem_faults, and the
+  // results that the march of the Design Plan (section 6.2) must give for them.
+  typedef struct {
+    int macro;
+    int address;
+    int column;
+    bit value;
+  } stuck_fault_t;
+
+  // Background: checkerboard (stripe 0), solid (stripe 1) or a column stripe
+  // of the given width, possibly inverted
+  typedef struct {
+    int stripe;
+    bit inverted;
+  } background_t;
+
+  function automatic bit background_bit(background_t background, int address, int column);
+    bit value;
+    if (background.stripe == 0) value = (address + column) % 2;
+    else if (background.stripe == 1) value = 0;
+    else value = (column / background.stripe) % 2;
+    return value ^ background.inverted;
+  endfunction
+
+  // Words, width and chain list of macro m
+  function automatic void macro_shape(input int macro, output int words, output int width,
+                                      output background_t list[$]);
+    bit complements;
+    list.delete();
+    if (macro >= 28) begin
+      words = 256;
+      width = 32;
+    end else if (macro % 7 == 6) begin
+      words = 128;
+      width = 64;
+    end else begin
+      words = 64;
+      width = 256;
+    end
+    complements = width >= 64;
+    list.push_back('{0, 0});
+    for (int stripe = 2; stripe <= width / 2; stripe *= 2) begin
+      list.push_back('{stripe, 0});
+      if (complements) list.push_back('{stripe, 1});
+    end
+    if (complements) begin
+      list.push_back('{1, 0});
+      list.push_back('{1, 1});
+    end
+  endfunction
+
+  // Address of the first read that sees one of the faults, or -1. The reads
+  // come from up(r CB), up(r ~CB), down(r CB), down(r ~CB) and then up(r L[i])
+  // for every entry of the list.
+  function automatic int first_failing_read(int macro, stuck_fault_t faults[$]);
+    int          words;
+    int          width;
+    background_t list[$];
+    background_t reads[$];
+    bit          down[$];
+
+    macro_shape(macro, words, width, list);
+    reads = '{'{0, 0}, '{0, 1}, '{0, 0}, '{0, 1}};
+    down  = '{0, 0, 1, 1};
+    foreach (list[i]) begin
+      reads.push_back(list[i]);
+      down.push_back(0);
+    end
+    foreach (reads[element]) begin
+      for (int step = 0; step < words; step++) begin
+        int address = down[element] ? words - 1 - step : step;
+        foreach (faults[k])
+          if (faults[k].macro == macro && faults[k].address == address &&
+              background_bit(reads[element], address, faults[k].column) != faults[k].value)
+            return address;
+      end
+    end
+    return -1;
+  endfunction
+
+  // +mem_faults=M:A:B:V[,M:A:B:V...], as the macro models read it
+  function automatic void read_mem_faults(output stuck_fault_t faults[$]);
+    string text;
+    string entry;
+    int    start;
+    faults.delete();
+    if (!$value$plusargs("mem_faults=%s", text)) return;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        stuck_fault_t fault;
+        int           words;
+        int           width;
+        background_t  list[$];
+        entry = text.substr(start, i - 1);
+        start = i + 1;
+        if ($sscanf(entry, "%d:%d:%d:%d", fault.macro, fault.address, fault.column, fault.value) != 4) begin
+          fail($sformatf("bench: fault '%s' is not M:A:B:V", entry));
+          continue;
+        end
+        if (fault.macro < 0 || fault.macro > 29) begin
+          fail($sformatf("bench: fault '%s' names no macro", entry));
+          continue;
+        end
+        macro_shape(fault.macro, words, width, list);
+        if (fault.address < 0 || fault.address >= words || fault.column < 0 || fault.column >= width)
+          fail($sformatf("bench: fault '%s' lies outside the macro", entry));
+        faults.push_back(fault);
+      end
+    end
+  endfunction
+
+  task automatic expect_results(input logic [30:0] expected_status, input logic [239:0] expected_addresses,
+                                input string when);
+    logic [30:0]  status;
+    logic [239:0] addresses;
+    u_tap.read_status(status);
+    if (status !== expected_status)
+      fail($sformatf("MBIST_STATUS %08h %s, expected %08h", status, when, expected_status));
+    u_tap.read_failaddr(addresses);
+    if (addresses !== expected_addresses)
+      for (int m = 0; m < 30; m++)
+        if (addresses[8*m +: 8] !== expected_addresses[8*m +: 8])
+          fail($sformatf("MBIST_FAILADDR of macro %0d is %0d %s, expected %0d", m, addresses[8*m +: 8], when,
+                         expected_addresses[8*m +: 8]));
+  endtask
+
+  task automatic test_bist_fault();
+    stuck_fault_t faults[$];
+    logic [30:0]  status;
+    logic [30:0]  expected_status;
+    logic [239:0] expected_addresses;
+    int           polls;
+
+    watchdog_cycles = 60000;
+    read_mem_faults(faults);
+    if (faults.size() == 0) fail("bench: test bist_fault needs +mem_faults");
+    expected_status    = 31'd1;
+    expected_addresses = 0;
+    for (int m = 0; m < 30; m++) begin
+      int address = first_failing_read(m, faults);
+      if (address >= 0) begin
+        expected_status[m + 1]        = 1'b1;
+        expected_addresses[8*m +: 8] = 8'(address);
+        $display("macro %0d: first failing address %0d", m, address);
+      end
+    end
+    power_on();
+
+    // reset values
+    expect_results(0, 0, "before any run");
+
+    // one run, polled
+    u_tap.start_bist();
+    polls = 0;
+    do begin
+      u_tap.read_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 20);
+    if (status[0] !== 1'b1) fail("MBIST_STATUS done not set after 20 polls");
+    expect_results(expected_status, expected_addresses, "after a run with faults");
+    u_axil.expect_read(12'h004, 32'h2, 2'b00, " (BIST status after a run with faults)");
+
+    // a core reset keeps the results, trst_n clears them
+    core_reset_pulse();
+    wait_cycles(20);
+    expect_results(expected_status, expected_addresses, "after a core reset");
+    trst_pulse();
+    u_tap.reset_to_idle();
+    expect_results(0, 0, "after trst_n");
   endtask
 
   // ==========================================================================
@@ -1370,6 +1587,7 @@ module lbs_tb;
       "broadcast":    test_broadcast();
       "axil":         test_axil();
       "bist":         test_bist();
+      "bist_fault":   test_bist_fault();
       "resets":       test_resets();
       "random":       test_random();
       "backpressure": test_backpressure();
