@@ -31,14 +31,15 @@ proc um { value } {
 # Targets
 # ----------------------------------------------------------------------------
 
-# Utilization is cells, taps and macros over the core. The outline is sized
-# for 52% after the clock tree, so placement must land a little below it.
-set utilization_range {46.0 52.0}
 set slvt_limit        25.0
 set channel_density   50
 
 switch $level {
   lbs_tile {
+    # Cells, taps and macros over the core. The outline is sized for 52%
+    # after the clock tree, so placement must land a little below it.
+    set utilization_range {46.0 52.0}
+    set tile_channel_limit ""
     set routing_layer M6
     set supply_layer  M6
     set pin_sides {
@@ -60,6 +61,9 @@ switch $level {
     set channel_keepouts 4
   }
   lbs_top {
+    # The tiles dominate the top's utilization, which has no target
+    set utilization_range ""
+    set tile_channel_limit 12.0
     set routing_layer M7
     set supply_layer  M9
     set pin_sides {
@@ -98,11 +102,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-lassign $utilization_range low high
-if { $utilization < $low || $utilization > $high } {
-  lbs_fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $low $high]
+if { $utilization_range eq "" } {
+  puts [format "info: utilization %.1f%%" $utilization]
 } else {
-  lbs_pass [format "utilization %.1f%%" $utilization]
+  lassign $utilization_range low high
+  if { $utilization < $low || $utilization > $high } {
+    lbs_fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $low $high]
+  } else {
+    lbs_pass [format "utilization %.1f%%" $utilization]
+  }
 }
 set share [expr {100.0 * $slvt / max($placed, 1)}]
 if { $share > $slvt_limit } {
@@ -194,6 +202,39 @@ foreach {pattern face} $macro_faces {
   }
   if { $found != 1 } {
     lbs_fail "expected one macro matching $pattern, found $found"
+  }
+}
+
+# Tiles stand in one row, unrotated, with channels of at most 12 um
+if { $tile_channel_limit ne "" } {
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "lbs_tile" } {
+      lappend tiles [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set tiles [lsort -integer -index 0 $tiles]
+  if { [llength $tiles] != 4 } {
+    lbs_fail "[llength $tiles] tiles placed, not 4"
+  }
+  set previous ""
+  foreach entry $tiles {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    if { [$inst getOrient] ne "R0" } {
+      lbs_fail "[$inst getName] is [$inst getOrient], not R0"
+    }
+    if { $previous ne "" } {
+      set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+      if { [$box yMin] != [$previous yMin] } {
+        lbs_fail "[$inst getName] is out of the row"
+      } elseif { $gap > $tile_channel_limit || $gap < 0 } {
+        lbs_fail [format "channel before %s is %.3f um, limit %.0f" [$inst getName] $gap $tile_channel_limit]
+      } else {
+        lbs_pass [format "channel before %s %.3f um" [$inst getName] $gap]
+      }
+    }
+    set previous $box
   }
 }
 
