@@ -104,7 +104,9 @@ PNR_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs its steps as unordered goals of one make, so it must never
+# inherit a parallel job server.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(LBS_ROOT)/flow/$(1)/config.mk \
          WORK_HOME=$(BUILD)/$(1)/orfs FLOW_HOME=$(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) SIGNOFF_MODE=$(SIGNOFF_MODE) \
