@@ -69,7 +69,26 @@ FORCE:
 CI_MODES = func shift capture bist
 CI_STEP  = $(LBS_ROOT)/flow/scripts/ci_step.sh
 
-ci: ci-flow
+ci: ci-signoff ci-flow ci-early
+
+# Bench, coverage-free function checks and mutants of both levels
+ci-signoff:
+	status=0; \
+	for level in lbs_tile lbs_top; do \
+	  $(CI_STEP) signoff-$$level signoff run signoff/$$level.toml --only lock,design,bench,mutants \
+	    --out $(BUILD)/signoff/$$level.ci -j 4 || status=1; \
+	done; \
+	exit $$status
+
+# Constraints and taps of every level before routing
+ci-early: ci-flow
+	status=0; \
+	$(CI_STEP) early-lbs_tile signoff run signoff/lbs_tile.toml --early $(BUILD)/lbs_tile/place.odb \
+	  --out $(BUILD)/signoff/lbs_tile.early -j 4 || status=1; \
+	$(CI_STEP) synth-top $(MAKE) --no-print-directory synth-top || status=1; \
+	$(CI_STEP) early-lbs_top signoff run signoff/lbs_top.toml --early $(BUILD)/lbs_top/synth.v \
+	  --out $(BUILD)/signoff/lbs_top.early -j 4 || status=1; \
+	exit $$status
 
 ci-flow:
 	$(CI_STEP) flow-synth-tile $(MAKE) --no-print-directory synth-tile
@@ -220,3 +239,6 @@ $(TILE_ABSTRACT)/lbs_tile.lef: $(BUILD)/lbs_tile/abstract.stamp
 	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_fast,CORNERS=fast)
 
 $(TILE_ABSTRACT)/lbs_tile_slow.lib $(TILE_ABSTRACT)/lbs_tile_fast.lib: $(TILE_ABSTRACT)/lbs_tile.lef
+
+# Four-state reset simulation
+include tests/xreset/xreset.mk
