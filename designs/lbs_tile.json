@@ -28,7 +28,7 @@
       "rtl/lbs_clock_reset.v",
       "rtl/lbs_sram_256x32.v",
       "rtl/lbs_group_table.v",
-      "rtl/lbs_crossbar.v",
+      "rtl/lbs_crossbar.v", "rtl/lbs_keep_reg.v",
       "rtl/lbs_axil_regs.v",
       "rtl/lbs_bist_ctrl.v",
       "rtl/lbs_tap.v",
