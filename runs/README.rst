@@ -1,0 +1,27 @@
+.. ============================================================================
+.. README.rst
+.. Table of implementation runs
+.. ============================================================================
+
+====================
+Barranca-LBS Runs
+====================
+
+Every run that decided something is listed in the following table, failed
+ones included. Timing is at the slow corner with ideal clocks, 5% OCV and
+30 ps setup uncertainty, in ps. Area is placed standard-cell area without
+taps and macros. Overflow is global-route overflow. A dash means the stage
+did not produce the figure. Router violations are those of the last
+detailed-route iteration reached.
+
+====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================
+Run   Level and change               Stage         WNS      TNS        Hold    Overflow  Router      Area (um2)  Record
+                                                                                         violations
+====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================
+1     tile, ``QUEUE_DEPTH`` 32       synthesis     --       --         --      --        --          --          r01_first_synthesis
+2     top, first RTL                 synthesis     --       --         --      --        --          --          r01_first_synthesis
+3     tile, ``QUEUE_DEPTH`` 16       placement     +5.8     0          0       0         --          6,183       r02_tile_place
+4     top, first RTL                 placement     -462.0   -57,663    0       0         --          4,819       r03_top_reset_tree
+5     top, reset tree, kept regs     placement     -171.6   -19,076    0       0         --          5,166       r03_top_reset_tree
+7     tile, trial tree and route     route, stop   -13.0    --         --      0         17,131      --          r05_tile_trial_route
+====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================
