@@ -705,3 +705,15 @@ The floorplan scripts still place bands of 50.76 um and tiles of 299.4 um,
 derived at the cut between tiles 1 and 2. At the cut between tiles 0 and 1
 those bands leave 11% spare in the south band instead of 20%, and they must
 grow to 54 um as derived in section 7.2.
+
+The first placement of the top with 50.76 um bands showed no global-route
+overflow in either band (run 5 of the run records), so the bands were left
+as placed until detailed routing shows whether the spare is needed.
+
+The placed design holds about 190,800 cells at ``QUEUE_DEPTH`` 16, against
+the planned 112,000 (run 1 of the run records). The top's placed setup slack
+is -171.6 ps against the target of -50 ps, on the BIST start, run flag and
+result paths between the west region and tiles 2 and 3 (run 5).
+
+Scan stitching, clock trees, routing, the hand-off views and sign-off are
+not done.
