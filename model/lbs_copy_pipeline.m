@@ -133,7 +133,7 @@ var
   waiting:      array [tile_t] of wait_t;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function in_fanout(choice: choice_t; d: tile_t): boolean;
