@@ -11,7 +11,10 @@ module lbs_clock_reset (
   output       lite_clk,
   output       lite_clk_out,
   output       core_rst,
-  output       link_rst,
+  output       link_rst_west,
+  output [3:0] link_rst_middle,
+  output [3:0] link_rst_north,
+  output [3:0] link_rst_south,
   output       lite_rst,
   output [3:0] tile_rst,
   output [3:0] slot_sync,
@@ -84,26 +87,6 @@ module lbs_clock_reset (
   assign lite_rst = ~lite_rst_n_sync;
 
   // --------------------------------------------------------------------------
-  // Tile and link resets
-  // --------------------------------------------------------------------------
-
-  // One three-stage chain per tile, so every tile leaves reset in one cycle
-  reg [3:0] tile_reset_1;
-  reg [3:0] tile_reset_2;
-  reg [3:0] tile_reset_3;
-  reg [1:0] link_reset_pipe;
-
-  always @(posedge core_clk) begin
-    tile_reset_1    <= {4{core_rst}};
-    tile_reset_2    <= tile_reset_1;
-    tile_reset_3    <= tile_reset_2;
-    link_reset_pipe <= {link_reset_pipe[0], core_rst};
-  end
-
-  assign tile_rst = tile_reset_3;
-  assign link_rst = link_reset_pipe[1];
-
-  // --------------------------------------------------------------------------
   // Rotation reference
   // --------------------------------------------------------------------------
 
@@ -121,17 +104,102 @@ module lbs_clock_reset (
 
   assign slot_lead = rotation_lead[2:1];
 
-  // Three stages per tile, equal to the lead
-  reg [3:0] slot_sync_1;
-  reg [3:0] slot_sync_2;
-  reg [3:0] slot_sync_3;
+  // --------------------------------------------------------------------------
+  // Column resets and rotation reference
+  // --------------------------------------------------------------------------
 
-  always @(posedge core_clk) begin
-    slot_sync_1 <= {4{rotation_lead == 3'd0}};
-    slot_sync_2 <= slot_sync_1;
-    slot_sync_3 <= slot_sync_2;
-  end
+  // Every column has its own tree of kept registers, so that no register
+  // drives more than one column. The root is a copy of core_rst that serves
+  // only this tree, which keeps its long first hop off the heavily loaded
+  // core_rst net.
+  //
+  // The tile chain carries {tile_rst, slot_sync} through three stages, the
+  // same depth for all four tiles and equal to the rotation lead.
+  //
+  // The link resets trail core_rst by two cycles everywhere, so the links
+  // leave reset before the tiles do. The middle copy resets the stages on
+  // the way to the west region, and one copy per band the stages in the
+  // column.
+  genvar column;
 
-  assign slot_sync = slot_sync_3;
+  generate
+    for (column = 0; column < 4; column = column + 1) begin : column_tree
+      wire       root;
+      wire [1:0] tile_stage_1;
+      wire [1:0] tile_stage_2;
+      wire [1:0] tile_stage_3;
+
+      lbs_keep_reg #(.WIDTH(1)) u_root (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (core_reset_pipe[0]),
+        .q   (root)
+      );
+
+      // Tile
+      lbs_keep_reg #(.WIDTH(2)) u_tile_1 (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   ({root, rotation_lead == 3'd0}),
+        .q   (tile_stage_1)
+      );
+
+      lbs_keep_reg #(.WIDTH(2)) u_tile_2 (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (tile_stage_1),
+        .q   (tile_stage_2)
+      );
+
+      lbs_keep_reg #(.WIDTH(2)) u_tile_3 (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (tile_stage_2),
+        .q   (tile_stage_3)
+      );
+
+      assign tile_rst[column]  = tile_stage_3[1];
+      assign slot_sync[column] = tile_stage_3[0];
+
+      // Links
+      lbs_keep_reg #(.WIDTH(1)) u_middle (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (root),
+        .q   (link_rst_middle[column])
+      );
+
+      lbs_keep_reg #(.WIDTH(1)) u_north (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (link_rst_middle[column]),
+        .q   (link_rst_north[column])
+      );
+
+      lbs_keep_reg #(.WIDTH(1)) u_south (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (link_rst_middle[column]),
+        .q   (link_rst_south[column])
+      );
+    end
+  endgenerate
+
+  // West region
+  wire west_reset_1;
+
+  lbs_keep_reg #(.WIDTH(1)) u_west_1 (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (core_rst),
+    .q   (west_reset_1)
+  );
+
+  lbs_keep_reg #(.WIDTH(1)) u_west_2 (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (west_reset_1),
+    .q   (link_rst_west)
+  );
 
 endmodule

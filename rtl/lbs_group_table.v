@@ -5,7 +5,9 @@
 
 module lbs_group_table (
   input         clk,
-  input         rst,
+  input         rst_west,
+  input  [3:0]  rst_middle,
+  input  [3:0]  rst_column,
 
   input  [3:0]  lookup_req_valid,
   input  [31:0] lookup_req_group,
@@ -38,7 +40,9 @@ module lbs_group_table (
   // Request pipeline
   // --------------------------------------------------------------------------
 
-  // Three stages for every tile carry the request to the west region
+  // Three stages for every tile carry the request to the west region. The
+  // valid of each stage takes the reset of the region it sits in: the
+  // tile's column, the middle of the way, the west region.
   reg [3:0]  request_valid_1;
   reg [3:0]  request_valid_2;
   reg [3:0]  request_valid_3;
@@ -47,13 +51,21 @@ module lbs_group_table (
   reg [31:0] request_group_3;
 
   always @(posedge clk) begin
-    if (rst) begin
-      request_valid_1 <= 4'd0;
-      request_valid_2 <= 4'd0;
+    for (tile = 0; tile < 4; tile = tile + 1) begin
+      if (rst_column[tile]) begin
+        request_valid_1[tile] <= 1'b0;
+      end else begin
+        request_valid_1[tile] <= lookup_req_valid[tile];
+      end
+      if (rst_middle[tile]) begin
+        request_valid_2[tile] <= 1'b0;
+      end else begin
+        request_valid_2[tile] <= request_valid_1[tile];
+      end
+    end
+    if (rst_west) begin
       request_valid_3 <= 4'd0;
     end else begin
-      request_valid_1 <= lookup_req_valid;
-      request_valid_2 <= request_valid_1;
       request_valid_3 <= request_valid_2;
     end
     request_group_1 <= lookup_req_group;
@@ -94,7 +106,7 @@ module lbs_group_table (
   endgenerate
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_west) begin
       hold_valid <= 2'b00;
     end else begin
       hold_valid <= lower_valid & upper_valid;
@@ -122,7 +134,7 @@ module lbs_group_table (
   reg         memory_access_read;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_west) begin
       memory_ce          <= 2'b00;
       memory_we          <= 2'b00;
       memory_lookup      <= 2'b00;
@@ -189,7 +201,7 @@ module lbs_group_table (
   reg       data_access_read;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_west) begin
       data_lookup      <= 2'b00;
       data_access_read <= 1'b0;
     end else begin
@@ -203,36 +215,65 @@ module lbs_group_table (
   // Response pipeline
   // --------------------------------------------------------------------------
 
-  // Three stages for every tile, the first one beside the macros
-  reg [3:0]  response_valid_1;
-  reg [3:0]  response_valid_2;
-  reg [3:0]  response_valid_3;
-  reg [63:0] response_fanout_1;
-  reg [63:0] response_fanout_2;
-  reg [63:0] response_fanout_3;
-  reg [3:0]  drop;
+  // Three stages for every tile, the first one beside the macros, the
+  // second in the middle of the way and the third in the tile's column.
+  // Both tiles of a copy read the same data, so the later fanout stages are
+  // kept registers, one per tile.
+  reg  [3:0]  response_valid_1;
+  reg  [3:0]  response_valid_2;
+  reg  [3:0]  response_valid_3;
+  reg  [63:0] response_fanout_1;
+  wire [63:0] response_fanout_2;
+  wire [63:0] response_fanout_3;
+  reg  [3:0]  drop;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_west) begin
       response_valid_1 <= 4'd0;
-      response_valid_2 <= 4'd0;
-      response_valid_3 <= 4'd0;
       drop             <= 4'd0;
     end else begin
       response_valid_1 <= {data_lookup[1] &  data_upper[1],
                            data_lookup[1] & ~data_upper[1],
                            data_lookup[0] &  data_upper[0],
                            data_lookup[0] & ~data_upper[0]};
-      response_valid_2 <= response_valid_1;
-      response_valid_3 <= response_valid_2;
       for (tile = 0; tile < 4; tile = tile + 1) begin
         drop[tile] <= response_valid_1[tile] & ~|response_fanout_1[16*tile +: 16];
       end
     end
+    for (tile = 0; tile < 4; tile = tile + 1) begin
+      if (rst_middle[tile]) begin
+        response_valid_2[tile] <= 1'b0;
+      end else begin
+        response_valid_2[tile] <= response_valid_1[tile];
+      end
+      if (rst_column[tile]) begin
+        response_valid_3[tile] <= 1'b0;
+      end else begin
+        response_valid_3[tile] <= response_valid_2[tile];
+      end
+    end
     response_fanout_1 <= {copy1_rdata[15:0], copy1_rdata[15:0], copy0_rdata[15:0], copy0_rdata[15:0]};
-    response_fanout_2 <= response_fanout_1;
-    response_fanout_3 <= response_fanout_2;
   end
+
+  genvar t;
+
+  generate
+    for (t = 0; t < 4; t = t + 1) begin : response
+      lbs_keep_reg #(.WIDTH(16)) u_fanout_2 (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (response_fanout_1[16*t +: 16]),
+        .q   (response_fanout_2[16*t +: 16])
+      );
+
+      lbs_keep_reg #(.WIDTH(16)) u_fanout_3 (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (response_fanout_2[16*t +: 16]),
+        .q   (response_fanout_3[16*t +: 16])
+      );
+    end
+  endgenerate
 
   assign lookup_rsp_valid  = response_valid_3;
   assign lookup_rsp_fanout = response_fanout_3;
@@ -256,7 +297,7 @@ module lbs_group_table (
   wire access_flight = |access_need | |memory_access | memory_access_read | data_access_read;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_west) begin
       access_req_q <= 1'b0;
       busy         <= 1'b0;
       ack          <= 1'b0;

@@ -90,25 +90,31 @@ module lbs_top (
 
   wire       lite_clk;
   wire       core_rst;
-  wire       link_rst;
+  wire       link_rst_west;
+  wire [3:0] link_rst_middle;
+  wire [3:0] link_rst_north;
+  wire [3:0] link_rst_south;
   wire       lite_rst;
   wire [3:0] tile_rst;
   wire [3:0] slot_sync;
   wire [1:0] slot_lead;
 
   lbs_clock_reset u_clock_reset (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .lite_rst_n   (lite_rst_n),
-    .test_mode    (test_mode),
-    .lite_clk     (lite_clk),
-    .lite_clk_out (lite_clk_out),
-    .core_rst     (core_rst),
-    .link_rst     (link_rst),
-    .lite_rst     (lite_rst),
-    .tile_rst     (tile_rst),
-    .slot_sync    (slot_sync),
-    .slot_lead    (slot_lead)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lite_rst_n      (lite_rst_n),
+    .test_mode       (test_mode),
+    .lite_clk        (lite_clk),
+    .lite_clk_out    (lite_clk_out),
+    .core_rst        (core_rst),
+    .link_rst_west   (link_rst_west),
+    .link_rst_middle (link_rst_middle),
+    .link_rst_north  (link_rst_north),
+    .link_rst_south  (link_rst_south),
+    .lite_rst        (lite_rst),
+    .tile_rst        (tile_rst),
+    .slot_sync       (slot_sync),
+    .slot_lead       (slot_lead)
   );
 
   // --------------------------------------------------------------------------
@@ -135,9 +141,12 @@ module lbs_top (
   wire [223:0]          tile_bist_fail_addr;
   wire [3:0]            tile_ing_cells;
   wire [3:0]            tile_ing_framing;
-  reg  [3:0]            tile_bist_done_stage;
-  reg  [27:0]           tile_bist_fail_stage;
-  reg  [223:0]          tile_bist_fail_addr_stage;
+  reg  [3:0]            tile_bist_done_stage_1;
+  reg  [27:0]           tile_bist_fail_stage_1;
+  reg  [223:0]          tile_bist_fail_addr_stage_1;
+  reg  [3:0]            tile_bist_done_stage_2;
+  reg  [27:0]           tile_bist_fail_stage_2;
+  reg  [223:0]          tile_bist_fail_addr_stage_2;
 
   lbs_tile u_tile0 (
     .core_clk          (core_clk),
@@ -357,7 +366,7 @@ module lbs_top (
     .ROTATE     (1)
   ) u_xbar_a (
     .clk       (core_clk),
-    .rst       (link_rst),
+    .rst       (link_rst_north),
     .slot_lead (slot_lead),
     .src_data  (xa_source),
     .dst_data  (xa_destination)
@@ -369,7 +378,7 @@ module lbs_top (
     .ROTATE     (1)
   ) u_xbar_b (
     .clk       (core_clk),
-    .rst       (link_rst),
+    .rst       (link_rst_south),
     .slot_lead (slot_lead),
     .src_data  (xb_source),
     .dst_data  (xb_destination)
@@ -380,7 +389,9 @@ module lbs_top (
   // --------------------------------------------------------------------------
 
   // Each source offers its five flags once per destination, and the fixed
-  // transpose hands slice d of every source to destination d
+  // transpose hands slice d of every source to destination d. The crossbar
+  // keeps the equal copies apart, one source and one destination stage per
+  // column.
   assign flag_source = {{4{mid_full[19:15]}},
                         {4{mid_full[14:10]}},
                         {4{mid_full[9:5]}},
@@ -392,7 +403,7 @@ module lbs_top (
     .ROTATE     (0)
   ) u_flag_broadcast (
     .clk       (core_clk),
-    .rst       (link_rst),
+    .rst       (link_rst_north),
     .slot_lead (slot_lead),
     .src_data  (flag_source),
     .dst_data  (flag_destination)
@@ -405,7 +416,7 @@ module lbs_top (
     .ROTATE     (0)
   ) u_credit_return (
     .clk       (core_clk),
-    .rst       (link_rst),
+    .rst       (link_rst_south),
     .slot_lead (slot_lead),
     .src_data  (credit_source),
     .dst_data  (credit_destination)
@@ -436,7 +447,9 @@ module lbs_top (
 
   lbs_group_table u_group_table (
     .clk               (core_clk),
-    .rst               (link_rst),
+    .rst_west          (link_rst_west),
+    .rst_middle        (link_rst_middle),
+    .rst_column        (link_rst_north),
     .lookup_req_valid  (lookup_req_valid),
     .lookup_req_group  (lookup_req_group),
     .lookup_rsp_valid  (lookup_rsp_valid),
@@ -463,13 +476,20 @@ module lbs_top (
   // Counter events
   // --------------------------------------------------------------------------
 
-  // Two stages carry the pulses from the tile columns to the west region
+  // Three stages carry the pulses from the tile columns to the west region:
+  // one in the column, one in the middle of the way and one in the west
+  // region, each on the reset of its region. The counts are statistics, so
+  // the extra cycle costs nothing.
   reg [3:0] ing_cells_stage_1;
   reg [3:0] ing_cells_stage_2;
+  reg [3:0] ing_cells_stage_3;
   reg [3:0] ing_framing_stage_1;
   reg [3:0] ing_framing_stage_2;
+  reg [3:0] ing_framing_stage_3;
   reg [3:0] egr_cells_stage_1;
   reg [3:0] egr_cells_stage_2;
+  reg [3:0] egr_cells_stage_3;
+  integer   column;
 
   wire [3:0] egr_cell_handshake = {egr3_tvalid & egr3_tready & egr3_tlast,
                                    egr2_tvalid & egr2_tready & egr2_tlast,
@@ -477,20 +497,37 @@ module lbs_top (
                                    egr0_tvalid & egr0_tready & egr0_tlast};
 
   always @(posedge core_clk) begin
-    if (link_rst) begin
-      ing_cells_stage_1   <= 4'd0;
-      ing_cells_stage_2   <= 4'd0;
-      ing_framing_stage_1 <= 4'd0;
-      ing_framing_stage_2 <= 4'd0;
-      egr_cells_stage_1   <= 4'd0;
-      egr_cells_stage_2   <= 4'd0;
+    for (column = 0; column < 4; column = column + 1) begin
+      if (link_rst_north[column]) begin
+        ing_cells_stage_1[column]   <= 1'b0;
+        ing_framing_stage_1[column] <= 1'b0;
+      end else begin
+        ing_cells_stage_1[column]   <= tile_ing_cells[column];
+        ing_framing_stage_1[column] <= tile_ing_framing[column];
+      end
+      if (link_rst_south[column]) begin
+        egr_cells_stage_1[column] <= 1'b0;
+      end else begin
+        egr_cells_stage_1[column] <= egr_cell_handshake[column];
+      end
+      if (link_rst_middle[column]) begin
+        ing_cells_stage_2[column]   <= 1'b0;
+        ing_framing_stage_2[column] <= 1'b0;
+        egr_cells_stage_2[column]   <= 1'b0;
+      end else begin
+        ing_cells_stage_2[column]   <= ing_cells_stage_1[column];
+        ing_framing_stage_2[column] <= ing_framing_stage_1[column];
+        egr_cells_stage_2[column]   <= egr_cells_stage_1[column];
+      end
+    end
+    if (link_rst_west) begin
+      ing_cells_stage_3   <= 4'd0;
+      ing_framing_stage_3 <= 4'd0;
+      egr_cells_stage_3   <= 4'd0;
     end else begin
-      ing_cells_stage_1   <= tile_ing_cells;
-      ing_cells_stage_2   <= ing_cells_stage_1;
-      ing_framing_stage_1 <= tile_ing_framing;
-      ing_framing_stage_2 <= ing_framing_stage_1;
-      egr_cells_stage_1   <= egr_cell_handshake;
-      egr_cells_stage_2   <= egr_cells_stage_1;
+      ing_cells_stage_3   <= ing_cells_stage_2;
+      ing_framing_stage_3 <= ing_framing_stage_2;
+      egr_cells_stage_3   <= egr_cells_stage_2;
     end
   end
 
@@ -530,10 +567,10 @@ module lbs_top (
     .access_rdata      (access_rdata),
     .bist_running      (bist_mode),
     .bist_done         (bist_done),
-    .ing_cells_event   (ing_cells_stage_2),
+    .ing_cells_event   (ing_cells_stage_3),
     .ing_drops_event   (lookup_drop),
-    .ing_framing_event (ing_framing_stage_2),
-    .egr_cells_event   (egr_cells_stage_2)
+    .ing_framing_event (ing_framing_stage_3),
+    .egr_cells_event   (egr_cells_stage_3)
   );
 
   // --------------------------------------------------------------------------
@@ -558,9 +595,9 @@ module lbs_top (
     .bist_mode        (bist_mode),
     .bist_done        (bist_done),
     .bist_start       (bist_start),
-    .tile_done        (tile_bist_done_stage),
-    .tile_fail        (tile_bist_fail_stage),
-    .tile_fail_addr   (tile_bist_fail_addr_stage),
+    .tile_done        (tile_bist_done_stage_2),
+    .tile_fail        (tile_bist_fail_stage_2),
+    .tile_fail_addr   (tile_bist_fail_addr_stage_2),
     .table_bist_ce    (table_bist_ce),
     .table_bist_we    (table_bist_we),
     .table_bist_addr  (table_bist_addr),
@@ -569,13 +606,17 @@ module lbs_top (
     .table_bist_fail  (table_bist_fail)
   );
 
-  // The results return through one stage from the tile columns. They are
-  // static before done rises, and done takes the same stage, so the
-  // qualified crossing to tck is kept.
+  // The results return through two stages from the tile columns, so that
+  // the result registers can stay beside the controller whose run flag and
+  // reset they share. They are static before done rises, and done takes the
+  // same stages, so the qualified crossing to tck is kept.
   always @(posedge core_clk) begin
-    tile_bist_done_stage      <= tile_bist_done;
-    tile_bist_fail_stage      <= tile_bist_fail;
-    tile_bist_fail_addr_stage <= tile_bist_fail_addr;
+    tile_bist_done_stage_1      <= tile_bist_done;
+    tile_bist_fail_stage_1      <= tile_bist_fail;
+    tile_bist_fail_addr_stage_1 <= tile_bist_fail_addr;
+    tile_bist_done_stage_2      <= tile_bist_done_stage_1;
+    tile_bist_fail_stage_2      <= tile_bist_fail_stage_1;
+    tile_bist_fail_addr_stage_2 <= tile_bist_fail_addr_stage_1;
   end
 
   assign tile_bist_mode  = {4{bist_mode}};
