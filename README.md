@@ -24,7 +24,7 @@ the run that produced it; the runs are described in `runs/`.
 | BIST run length | under 5,000 core cycles | 4,614 | bench `+test=bist`, 945244f |
 | Planned size | about 112,000 placed cells | 190,841 (4 x 38,826 + 35,537), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 5, c9311b7 |
 | Tile placed setup WNS, SS, ideal clocks | at least -50 ps | +5.8 ps | run 3, c9311b7 |
-| Top placed setup WNS, SS, ideal clocks | at least -50 ps | -171.6 ps, missed (BIST start and result paths) | run 5, c9311b7 |
+| Top placed setup WNS, SS, ideal clocks | at least -50 ps | -71.1 ps, missed (BIST start, run-flag and result paths) | run 6, 2e438da |
 | Top bands, global-route overflow | 0 | 0 | run 5, c9311b7 |
 | Tile utilization (cells, taps, macros over core) | 52% after the tree | 48.2% at placement | run 3, c9311b7 |
 | SLVT share per level | at most 25% | 7.4% (tile), 11.4% (top) | runs 3 and 5, c9311b7 |
@@ -42,9 +42,12 @@ four modes at both levels, and placement of both levels at the real clock.
 
 Open, with their figures in `runs/` and `doc/plan.rst` section 10:
 
-- The top misses the placed-timing target: -171.6 ps in run 5. The failing
-  paths are the BIST start, run flag and result paths between the west
-  region and tiles 2 and 3, which need a pipeline stage.
+- The top misses the placed-timing target: -71.1 ps in run 6. The failing
+  paths start in the BIST controller: the start pulse and run flag to tile
+  3 in one cycle, and the TAP reset to the result registers, which the
+  placer puts beside tile 3.
+- Run 6 showed 199 tracks of global-route overflow on one `scan_en` buffer
+  net crossing tile 1 on M7.
 - The placed size is 190,841 cells against the planned 112,000, even at the
   smallest queue depth (run 1 explains why).
 - The memory BIST of the 32-bit group tables cannot read every bit pair of a
