@@ -368,7 +368,12 @@ Code        Instruction         Length   Data register
 
 Shifting is least significant bit first. Writing MBIST_CTRL with bit 0 set
 starts a BIST run at Update-DR. The start crosses to ``core_clk`` through a
-two-stage synchronizer, and ``done`` returns the same way. MBIST_STATUS and
+two-stage synchronizer, and ``done`` returns the same way. The run flag
+reaches every tile through two register stages, so that every
+``ing<i>_tready`` is 0 no later than nine ``core_clk`` rising edges after
+the rising TCK edge that leaves Update-DR: eight in the pipeline and one
+for the synchronizer's uncertainty. ``done`` rises one cycle after the
+last engine has finished, when the results are final. MBIST_STATUS and
 MBIST_FAILADDR capture the results held in the core domain at Capture-DR.
 They are valid when ``done`` reads 1. A start while a run is in progress is
 ignored. TAP accesses of any instruction during a run do not disturb it.

@@ -13,8 +13,8 @@ module lbs_bist_ctrl (
   // TAP side
   input              start_toggle,      // tck domain, one toggle per start
   output             done_tck,
-  output reg [29:0]  result_fail,       // static while done is 1
-  output reg [239:0] result_fail_addr,
+  output     [29:0]  result_fail,       // static while done is 1
+  output     [239:0] result_fail_addr,
 
   // Run status, core domain
   output reg         bist_mode,
@@ -137,22 +137,80 @@ module lbs_bist_ctrl (
 
   // The results follow the engines during a run and freeze with done. A start
   // that arrives during a core reset clears them without starting a run.
+  //
+  // The registers of each tile and of the group table form a group that may
+  // stand anywhere between its tile and the TAP. Each group takes its clear
+  // and load from a kept stage of its own, so that no control net spans the
+  // strip. The groups therefore act one cycle after the controller, and the
+  // done flag is delayed by one cycle as well: the results are final at the
+  // edge at which done rises, and are cleared no later than done.
+  wire result_clear = result_rst | (start_request & ~bist_mode);
+  reg  run_done;
+
+  always @(posedge core_clk) begin
+    if (result_clear) begin
+      run_done <= 1'b0;
+    end else if (finish) begin
+      run_done <= 1'b1;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (result_rst) begin
       bist_done <= 1'b0;
-      result_fail <= 30'd0;
-      result_fail_addr <= 240'd0;
-    end else if (start_request && !bist_mode) begin
-      bist_done <= 1'b0;
-      result_fail <= 30'd0;
-      result_fail_addr <= 240'd0;
-    end else if (bist_mode) begin
-      result_fail <= {table_fail_flag, tile_fail};
-      result_fail_addr <= {table_fail_addr, tile_fail_addr};
-      if (finish) begin
-        bist_done <= 1'b1;
-      end
+    end else begin
+      bist_done <= run_done;
     end
   end
+
+  wire [4:0] group_clear;
+  wire [4:0] group_load;
+
+  genvar group;
+
+  generate
+    for (group = 0; group < 5; group = group + 1) begin : result_group
+      lbs_keep_reg #(.WIDTH(2)) u_control (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   ({result_clear, bist_mode}),
+        .q   ({group_clear[group], group_load[group]})
+      );
+    end
+
+    for (group = 0; group < 4; group = group + 1) begin : tile_result
+      reg [6:0]  fail_q;
+      reg [55:0] fail_addr_q;
+
+      always @(posedge core_clk) begin
+        if (group_clear[group]) begin
+          fail_q <= 7'd0;
+          fail_addr_q <= 56'd0;
+        end else if (group_load[group]) begin
+          fail_q <= tile_fail[7*group +: 7];
+          fail_addr_q <= tile_fail_addr[56*group +: 56];
+        end
+      end
+
+      assign result_fail[7*group +: 7] = fail_q;
+      assign result_fail_addr[56*group +: 56] = fail_addr_q;
+    end
+  endgenerate
+
+  reg [1:0]  table_fail_q;
+  reg [15:0] table_fail_addr_q;
+
+  always @(posedge core_clk) begin
+    if (group_clear[4]) begin
+      table_fail_q <= 2'd0;
+      table_fail_addr_q <= 16'd0;
+    end else if (group_load[4]) begin
+      table_fail_q <= table_fail_flag;
+      table_fail_addr_q <= table_fail_addr;
+    end
+  end
+
+  assign result_fail[29:28] = table_fail_q;
+  assign result_fail_addr[239:224] = table_fail_addr_q;
 
 endmodule

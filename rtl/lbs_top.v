@@ -619,8 +619,37 @@ module lbs_top (
     tile_bist_fail_addr_stage_2 <= tile_bist_fail_addr_stage_1;
   end
 
-  assign tile_bist_mode  = {4{bist_mode}};
-  assign tile_bist_start = {4{bist_start}};
+  // The run flag and the start pulse reach each tile through two kept
+  // stages, one on the way and one in the column, so that no register
+  // drives more than one tile and no hop spans the strip. Every tile starts
+  // and ends its run two cycles after the controller. The group-table run
+  // starts with the controller and is the longest of all, so its done stays
+  // low until every tile has cleared the done of an earlier run.
+  genvar bist_column_index;
+
+  generate
+    for (bist_column_index = 0; bist_column_index < 4; bist_column_index = bist_column_index + 1) begin : bist_column
+      wire [1:0] run_stage_1;
+      wire [1:0] run_stage_2;
+
+      lbs_keep_reg #(.WIDTH(2)) u_middle (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   ({bist_mode, bist_start}),
+        .q   (run_stage_1)
+      );
+
+      lbs_keep_reg #(.WIDTH(2)) u_column (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (run_stage_1),
+        .q   (run_stage_2)
+      );
+
+      assign tile_bist_mode[bist_column_index]  = run_stage_2[1];
+      assign tile_bist_start[bist_column_index] = run_stage_2[0];
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Test access port

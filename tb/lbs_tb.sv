@@ -994,7 +994,10 @@ module lbs_tb;
     for (int p = 0; p < 4; p++) source[p].jobs.delete();
     for (int e = 0; e < 4; e++) sink[e].scoring = 0;
     u_tap.start_bist();
-    bist_from  = cycle + 5;
+    // start_bist returns 2 ns after the TCK edge that leaves Update-DR, and
+    // every tready is 0 within nine core edges of it (Interface
+    // Specification, section 8.1); three more are allowed here
+    bist_from  = cycle + 10;
     bist_until = bist_from + (length_first * 4) / 5;
     wait_cycles(int'(bist_until - cycle));
     polls = 0;
