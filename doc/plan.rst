@@ -710,10 +710,11 @@ The first placement of the top with 50.76 um bands showed no global-route
 overflow in either band (run 5 of the run records), so the bands were left
 as placed until detailed routing shows whether the spare is needed.
 
-The placed design holds about 190,800 cells at ``QUEUE_DEPTH`` 16, against
-the planned 112,000 (run 1 of the run records). The top's placed setup slack
-is -171.6 ps against the target of -50 ps, on the BIST start, run flag and
-result paths between the west region and tiles 2 and 3 (run 5).
+The placed design holds about 191,500 cells at ``QUEUE_DEPTH`` 16, against
+the planned 112,000 (runs 1 and 8 of the run records). Both levels meet the
+placed-timing target at the slow corner with ideal clocks: the tile with
++5.8 ps (run 3) and the top with +1.6 ps on its worst path (run 8), after
+the BIST run flag, start pulse and result controls were staged per column.
 
 Scan stitching, clock trees, routing, the hand-off views and sign-off are
 not done.

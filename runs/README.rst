@@ -25,4 +25,5 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 5     top, reset tree, kept regs     placement     -171.6   -19,076    0       0         --          5,166       r03_top_reset_tree
 6     top, per-column reset trees    placement     -71.1    -5,120     0       199       --          5,265       r04_top_column_resets
 7     tile, trial tree and route     route, stop   -13.0    --         --      0         17,131      --          r05_tile_trial_route
+8     top, staged BIST control       placement     0.0      0          0       0         --          5,294       r06_top_bist_staging
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -22,12 +22,12 @@ the run that produced it; the runs are described in `runs/`.
 |---|---|---|---|
 | Egress throughput, worst egress | at most 2.56 cycles per cell | 2.56 | bench `+test=workload`, 945244f |
 | BIST run length | under 5,000 core cycles | 4,614 | bench `+test=bist`, 945244f |
-| Planned size | about 112,000 placed cells | 190,841 (4 x 38,826 + 35,537), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 5, c9311b7 |
+| Planned size | about 112,000 placed cells | 191,513 (4 x 38,826 + 36,209), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 8, 8814895 |
 | Tile placed setup WNS, SS, ideal clocks | at least -50 ps | +5.8 ps | run 3, c9311b7 |
-| Top placed setup WNS, SS, ideal clocks | at least -50 ps | -71.1 ps, missed (BIST start, run-flag and result paths) | run 6, 2e438da |
-| Top bands, global-route overflow | 0 | 0 | run 5, c9311b7 |
+| Top placed setup WNS, SS, ideal clocks | at least -50 ps | 0.0 ps (worst path +1.6 ps) | run 8, 8814895 |
+| Top bands, global-route overflow | 0 | 0 | run 8, 8814895 |
 | Tile utilization (cells, taps, macros over core) | 52% after the tree | 48.2% at placement | run 3, c9311b7 |
-| SLVT share per level | at most 25% | 7.4% (tile), 11.4% (top) | runs 3 and 5, c9311b7 |
+| SLVT share per level | at most 25% | 7.4% (tile), 11.1% (top) at placement | runs 3 and 8 |
 | Every mode closed at SS and FF | sign-off | not run: no routed database yet | |
 | Chain balance, lockup latches | 48 chains within 2% | not run: chains not stitched yet | |
 | Static IR drop at 1.25 times the higher load | 3% per rail | not run | |
@@ -42,13 +42,7 @@ four modes at both levels, and placement of both levels at the real clock.
 
 Open, with their figures in `runs/` and `doc/plan.rst` section 10:
 
-- The top misses the placed-timing target: -71.1 ps in run 6. The failing
-  paths start in the BIST controller: the start pulse and run flag to tile
-  3 in one cycle, and the TAP reset to the result registers, which the
-  placer puts beside tile 3.
-- Run 6 showed 199 tracks of global-route overflow on one `scan_en` buffer
-  net crossing tile 1 on M7.
-- The placed size is 190,841 cells against the planned 112,000, even at the
+- The placed size is 191,513 cells against the planned 112,000, even at the
   smallest queue depth (run 1 explains why).
 - The memory BIST of the 32-bit group tables cannot read every bit pair of a
   word both as 01 and as 10 within the 5,000-cycle limit, so some one-way
