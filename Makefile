@@ -26,15 +26,20 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys 
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth place synth-tile synth-top floorplan-tile floorplan-top \
-        place-tile place-top abstract-tile model ci ci-flow check-floorplan \
-        cts route gds cts-tile cts-top route-tile route-top gds-tile gds-top \
-        clean-tile clean-top FORCE
+.PHONY: all synth place scan cts route final views synth-tile synth-top \
+        floorplan-tile floorplan-top place-tile place-top scan-tile scan-top \
+        cts-tile cts-top route-tile route-top final-tile final-top views-tile \
+        abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
 
 all: place
 
 synth: synth-tile synth-top
 place: place-tile place-top
+scan:  scan-tile scan-top
+cts:   cts-tile cts-top
+route: route-tile route-top
+final: final-tile final-top
+views: views-tile
 
 synth-tile:     $(BUILD)/lbs_tile/synth.v
 synth-top:      $(BUILD)/lbs_top/synth.v
@@ -42,15 +47,19 @@ floorplan-tile: $(BUILD)/lbs_tile/floorplan.odb
 floorplan-top:  $(BUILD)/lbs_top/floorplan.odb
 place-tile:     $(BUILD)/lbs_tile/place.odb $(BUILD)/lbs_tile/reports/place.txt
 place-top:      $(BUILD)/lbs_top/place.odb $(BUILD)/lbs_top/reports/place.txt
+scan-tile:      $(BUILD)/lbs_tile/scan.odb
+scan-top:       $(BUILD)/lbs_top/scan.odb
+cts-tile:       $(BUILD)/lbs_tile/cts.odb
+cts-top:        $(BUILD)/lbs_top/cts.odb
+route-tile:     $(BUILD)/lbs_tile/route.odb
+route-top:      $(BUILD)/lbs_top/route.odb
+final-tile:     $(BUILD)/lbs_tile/final.odb
+final-top:      $(BUILD)/lbs_top/final.odb
 abstract-tile:  $(BUILD)/lbs_tile/abstract/lbs_tile.lef
+views-tile:     $(BUILD)/lbs_tile/views/lbs_tile.lef
 
 model:
 	$(MAKE) -C model
-
-# Later stages
-cts route gds cts-tile cts-top route-tile route-top gds-tile gds-top:
-	@echo "$@: this stage is not part of the flow yet" >&2
-	@exit 1
 
 clean-tile:
 	rm -rf $(BUILD)/lbs_tile
@@ -213,32 +222,147 @@ $(BUILD)/$(1)/report.stamp: $(BUILD)/$(1)/place.odb FORCE
 
 $(BUILD)/$(1)/reports/place.txt: $(BUILD)/$(1)/report.stamp
 	$$(call orfs_run,$(1),flow/scripts/place_report.tcl,place_report)
+
+# Scan chains, stitched by placement. The top joins each of its segments
+# to a tile chain, so it reads the tile's chain file.
+$(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/place.odb $$($(1)_EXTRA_SCAN_INPUTS) FORCE
+	$(STAMP) $$@ $$< $$($(1)_EXTRA_SCAN_INPUTS) flow/common/scan_stitch.tcl flow/scripts/load_level.tcl \
+	  flow/common/supplies.tcl "=$(PNR_DONT_USE)" "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
+	$$(call orfs_run,$(1),flow/common/scan_stitch.tcl,scan_stitch,\
+	  LBS_DATABASE=$$($(1)_B)/place.odb LBS_SCAN_OUTPUT=$$($(1)_B)/scan.tmp.odb \
+	  LBS_SCAN_CHAINS=$$($(1)_B)/scan_chains.json LBS_SCAN_NETLIST=$$($(1)_B)/scan.v \
+	  LBS_SCAN_BLOCK_CHAINS=$(BUILD)/lbs_tile/scan_chains.json)
+	mv $$($(1)_B)/scan.tmp.odb $$@
+
+# Clock tree, then repair with the constraints read again
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/scan.odb FORCE
+	$(STAMP) $$@ $$< $$($(1)_B)/place.sdc $$($(1)_SDC) flow/cts/cts_pre.tcl flow/cts/cts_post.tcl \
+	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
+	  "flow/common/platform.mk:Clock tree" "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	cp $$($(1)_B)/scan.odb $$($(1)_R)/3_place.odb
+	cp $$($(1)_B)/place.sdc $$($(1)_R)/3_place.sdc
+	$$(call orfs,$(1),$(PNR_DONT_USE)) do-cts
+	cp $$($(1)_R)/4_cts.sdc $$($(1)_B)/cts.sdc
+	cp $$($(1)_R)/4_cts.odb $$@
+
+# Global and detailed routing
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
+	$(STAMP) $$@ $$< $$($(1)_B)/cts.sdc \
+	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
+	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	cp $$($(1)_B)/cts.odb $$($(1)_R)/4_cts.odb
+	cp $$($(1)_B)/cts.sdc $$($(1)_R)/4_cts.sdc
+	$$(call orfs,$(1),$(PNR_DONT_USE)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($(1)_R)/5_route.sdc $$($(1)_B)/route.sdc
+	cp $$($(1)_R)/5_route.odb $$@
+
+# Fill, final report and GDS
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $$($(1)_EXTRA_FINAL_INPUTS) FORCE
+	$(STAMP) $$@ $$< $$($(1)_B)/route.sdc $$($(1)_EXTRA_FINAL_INPUTS) \
+	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
+	  flow/common/platform.mk:Finishing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	cp $$($(1)_B)/route.odb $$($(1)_R)/5_route.odb
+	cp $$($(1)_B)/route.sdc $$($(1)_R)/5_route.sdc
+	$$(call orfs,$(1),$(PNR_DONT_USE)) do-finish do-gds
+	cp $$($(1)_R)/6_final.gds $$($(1)_B)/final.gds
+	cp $$($(1)_R)/6_final.v $$($(1)_B)/final.v
+	cp $$($(1)_R)/6_final.sdc $$($(1)_B)/final.sdc
+	cp $$($(1)_R)/6_final.spef $$($(1)_B)/final.spef
+	cp $$($(1)_R)/6_final.odb $$@
 endef
 
 # The top's floorplan starts from the tile's views
 TILE_ABSTRACT = $(BUILD)/lbs_tile/abstract
 lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
                                  $(TILE_ABSTRACT)/lbs_tile_slow.lib \
-                                 $(TILE_ABSTRACT)/lbs_tile_fast.lib
+                                 $(TILE_ABSTRACT)/lbs_tile_fast.lib \
+                                 $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
+
+# The top's chains continue into the tile's
+lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
+
+# The top's GDS takes in the routed tile's
+lbs_top_EXTRA_FINAL_INPUTS     = $(BUILD)/lbs_tile/final.gds
 
 $(eval $(call level_rules,lbs_tile))
 $(eval $(call level_rules,lbs_top))
 
 # ----------------------------------------------------------------------------
-# Tile abstract for the top
+# Tile views
 # ----------------------------------------------------------------------------
 
-$(BUILD)/lbs_tile/abstract.stamp: $(BUILD)/lbs_tile/place.odb FORCE
-	$(STAMP) $@ $< $(BUILD)/lbs_tile/place.sdc $(strip $(call lbs_sdc,lbs_tile)) \
+# The top is built against the tile's views after its clock tree, so both
+# levels can be routed side by side. Sign-off and hand-off use the views of
+# the routed tile. One session per corner, so each view carries its own
+# clock-to-output.
+$(BUILD)/lbs_tile/abstract.stamp: $(BUILD)/lbs_tile/cts.odb FORCE
+	$(STAMP) $@ $< $(strip $(call lbs_sdc,lbs_tile)) \
 	  flow/scripts/abstract.tcl flow/scripts/load_level.tcl "=$(TOOL_VERSIONS)"
 
-# One session per corner, so each view carries its own clock-to-output
 $(TILE_ABSTRACT)/lbs_tile.lef: $(BUILD)/lbs_tile/abstract.stamp
 	mkdir -p $(@D)
-	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_slow,CORNERS=slow)
-	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_fast,CORNERS=fast)
+	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_slow,CORNERS=slow LBS_VIEW_STAGE=cts LBS_VIEW_DIR=$(@D))
+	$(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,abstract_fast,CORNERS=fast LBS_VIEW_STAGE=cts LBS_VIEW_DIR=$(@D))
 
-$(TILE_ABSTRACT)/lbs_tile_slow.lib $(TILE_ABSTRACT)/lbs_tile_fast.lib: $(TILE_ABSTRACT)/lbs_tile.lef
+$(TILE_ABSTRACT)/lbs_tile_slow.lib $(TILE_ABSTRACT)/lbs_tile_fast.lib \
+$(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt: $(TILE_ABSTRACT)/lbs_tile.lef
+
+TILE_VIEWS = $(BUILD)/lbs_tile/views
+
+$(BUILD)/lbs_tile/views.stamp: $(BUILD)/lbs_tile/final.odb FORCE
+	$(STAMP) $@ $< $(BUILD)/lbs_tile/final.spef $(strip $(call lbs_sdc,lbs_tile)) \
+	  flow/scripts/abstract.tcl flow/scripts/load_level.tcl flow/scripts/write_modes.tcl "=$(TOOL_VERSIONS)"
+
+$(TILE_VIEWS)/lbs_tile.lef: $(BUILD)/lbs_tile/views.stamp
+	mkdir -p $(@D)
+	$(foreach corner,slow typical fast,\
+	  $(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,views_$(corner),CORNERS=$(corner) LBS_VIEW_STAGE=final LBS_VIEW_DIR=$(@D)) && ) true
+	$(foreach mode,$(CI_MODES),\
+	  $(call orfs_run,lbs_tile,flow/scripts/write_modes.tcl,views_$(mode),SIGNOFF_MODE=$(mode) LBS_VIEW_DIR=$(@D)) && ) true
+	cp $(BUILD)/lbs_tile/final.v $(@D)/lbs_tile.v
+	cp $(BUILD)/lbs_tile/final.spef $(@D)/lbs_tile.spef
+	cp $(BUILD)/lbs_tile/final.gds $(@D)/lbs_tile.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on the tile and then the top, and
+# the project's own scripts for what the command does not measure. Every
+# part runs, and the target fails at the end if any part failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+
+signoff: final-tile views-tile final-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-tile:
+	signoff run signoff/lbs_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/lbs_top.toml -j $(SIGNOFF_JOBS)
+
+own-checks: xreset scan-check scan-sim
+
+# Scan chains of the routed levels
+SCAN_TILE_DB      = $(BUILD)/lbs_tile/final.odb
+SCAN_TOP_DB       = $(BUILD)/lbs_top/final.odb
+SCAN_TILE_NETLIST = $(BUILD)/lbs_tile/final.v
+SCAN_TOP_NETLIST  = $(BUILD)/lbs_top/final.v
+include tests/scan/scan.mk
 
 # Four-state reset simulation
 include tests/xreset/xreset.mk

@@ -54,9 +54,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "lbs_tile"
-lef  = "build/lbs_tile/abstract/lbs_tile.lef"
-gds  = "build/lbs_tile/final.gds"
-lib  = { slow = "build/lbs_tile/abstract/lbs_tile_slow.lib", typical = "build/lbs_tile/abstract/lbs_tile_typical.lib", fast = "build/lbs_tile/abstract/lbs_tile_fast.lib" }
+lef  = "build/lbs_tile/views/lbs_tile.lef"
+gds  = "build/lbs_tile/views/lbs_tile.gds"
+lib  = { slow = "build/lbs_tile/views/lbs_tile_slow.lib", typical = "build/lbs_tile/views/lbs_tile_typical.lib", fast = "build/lbs_tile/views/lbs_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -100,3 +100,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, one where each chain passes from the top's clock tree into a tile's and one where chain 0 passes from lite_clk to core_clk; they open while their launching clock is low and hold shift data across the skew between the branches"

@@ -85,3 +85,32 @@ export TNS_END_PERCENT        = 100
 export PRE_GLOBAL_PLACE_TCL              = $(LBS_ROOT)/flow/common/scan_enable.tcl
 export PRE_RESIZE_TCL                    = $(LBS_ROOT)/flow/common/scan_enable.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/supplies.tcl
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree's own repair is skipped. The post-tree hook reads the SDC again,
+# so that port budgets count from the built tree, and then repairs.
+export PRE_CTS_TCL            = $(LBS_ROOT)/flow/cts/cts_pre.tcl
+export POST_CTS_TCL           = $(LBS_ROOT)/flow/cts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LBS_SDC_FILE           = $(strip $(call lbs_sdc,$(DESIGN_NAME)))
+
+# Margin in ps over both corners. Blocks lose 4 to 6 ps of hold in flat
+# timing against their own. Every scan input is a hold endpoint, so repair
+# may add buffers up to 40% of the instances.
+export HOLD_SLACK_MARGIN      = 10
+export LBS_MAX_BUFFER_PERCENT = 40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Typical views for power and hand-off
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LBS_TYPICAL_BLOCK_LIBS)

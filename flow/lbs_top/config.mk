@@ -12,8 +12,8 @@ LBS_ROOT                     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..
 export DESIGN_NAME            = lbs_top
 export DESIGN_NICKNAME        = lbs_top
 
-# The tile enters as its abstract, written from its placed database
-TILE_ABSTRACT                 = $(LBS_ROOT)/build/lbs_tile/abstract
+# The tile enters as its abstract, written after its clock tree
+TILE_ABSTRACT                ?= $(LBS_ROOT)/build/lbs_tile/abstract
 export ADDITIONAL_LEFS        = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
                                 $(TILE_ABSTRACT)/lbs_tile.lef
 # The tile's RTL is parsed with the rest, so its macros need their views
@@ -22,6 +22,13 @@ export ADDITIONAL_LIBS        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2
                                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export LBS_SLOW_BLOCK_LIBS    = $(TILE_ABSTRACT)/lbs_tile_slow.lib
 export LBS_FAST_BLOCK_LIBS    = $(TILE_ABSTRACT)/lbs_tile_fast.lib
+
+# The tiles' clock pins are hung on the top's tree ahead of its registers
+# by the tile tree's insertion delay
+export LBS_BLOCK_INSERTION_FILE = $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
+
+# The GDS takes in the routed tile
+export ADDITIONAL_GDS         = $(LBS_ROOT)/build/lbs_tile/final.gds
 
 # Signals route on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER      = M2

@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Tile LEF and one corner's timing view from placement
+# Tile LEF and one corner's timing view
 # ============================================================================
 
 # Run with CORNERS set to one corner. With several corners loaded, every
@@ -10,19 +10,40 @@ if { [llength $corner] != 1 } {
   utl::error FLW 940 "abstract.tcl needs exactly one corner, got '$corner'"
 }
 
+set stage  $::env(LBS_VIEW_STAGE)
+set outdir $::env(LBS_VIEW_DIR)
+
 source $::env(LBS_ROOT)/flow/scripts/load_level.tcl
-lbs_load [lbs_database place]
+lbs_load [lbs_database $stage]
 
 # The committed SDC, without the driving cell on the clock port, which
 # write_timing_model would count into every arc
+set ::clock_tree_built 1
 set ::env(LBS_BLOCK_VIEW) 1
 lbs_read_sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
-set outdir $::env(LBS_ROOT)/build/lbs_tile/abstract
+# Parasitics
+if { $stage eq "final" } {
+  read_spef $::env(LBS_ROOT)/build/lbs_tile/final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
 file mkdir $outdir
 write_timing_model -scene $corner -library_name lbs_tile_$corner \
   -cell_name lbs_tile $outdir/lbs_tile_$corner.lib
+
+# Insertion delay of the tile's tree, which the top's trunk is balanced to
+set register_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+set arrival_sum 0.0
+foreach pin $register_pins {
+  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+}
+set insertion [open $outdir/lbs_tile_${corner}_insertion.txt w]
+puts $insertion [format "%.1f" [expr {$arrival_sum / [llength $register_pins]}]]
+close $insertion
 
 # The LEF blocks M1 to M6 over the whole tile, so that the top routes only
 # M7 over it. Bloating alone would leave out layers that hold no shape
