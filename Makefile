@@ -80,11 +80,11 @@ CI_STEP  = $(LBS_ROOT)/flow/scripts/ci_step.sh
 
 ci: ci-signoff ci-flow ci-early
 
-# Bench, coverage-free function checks and mutants of both levels
+# Bench, coverage and mutants of both levels
 ci-signoff:
 	status=0; \
 	for level in lbs_tile lbs_top; do \
-	  $(CI_STEP) signoff-$$level signoff run signoff/$$level.toml --only lock,design,bench,mutants \
+	  $(CI_STEP) signoff-$$level signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/$$level.ci -j 4 || status=1; \
 	done; \
 	exit $$status
@@ -203,6 +203,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 # Placement
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	$(STAMP) $$@ $$< $$($(1)_B)/floorplan.sdc flow/common/supplies.tcl flow/common/scan_enable.tcl \
+	  $$($(1)_EXTRA_PLACE_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/$(1)/config.mk:Placement \
 	  flow/common/platform.mk:Design flow/common/platform.mk:Placement \
 	  "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
@@ -286,6 +287,8 @@ lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
                                  $(TILE_ABSTRACT)/lbs_tile_fast.lib \
                                  $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
 
+lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl
+
 # The top's chains continue into the tile's
 lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
 
@@ -355,7 +358,7 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/lbs_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks: xreset scan-check scan-sim
+own-checks: xreset scan-check scan-sim bist-netlist own-signoff
 
 # Scan chains of the routed levels
 SCAN_TILE_DB      = $(BUILD)/lbs_tile/final.odb
@@ -363,6 +366,15 @@ SCAN_TOP_DB       = $(BUILD)/lbs_top/final.odb
 SCAN_TILE_NETLIST = $(BUILD)/lbs_tile/final.v
 SCAN_TOP_NETLIST  = $(BUILD)/lbs_top/final.v
 include tests/scan/scan.mk
+
+# BIST through the TAP on the routed netlists, with faulty memories
+TILE_NETLIST = $(BUILD)/lbs_tile/final.v
+TOP_NETLIST  = $(BUILD)/lbs_top/final.v
+include tests/bist_netlist/bist_netlist.mk
+
+# Utilization, SLVT share, hold-buffer area, IR at 1.25 times the higher
+# load, flat timing across the hierarchy
+include flow/signoff/signoff_scripts.mk
 
 # Four-state reset simulation
 include tests/xreset/xreset.mk

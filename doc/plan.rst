@@ -290,6 +290,29 @@ AXI4-Lite port delays count from that pin. In ``shift`` and ``capture``,
 ``test_mode`` selects ``core_clk`` through the mux. The TAP runs on ``tck``
 in every mode.
 
+The clock trees are built at each level by the tree builder with clock
+wires estimated on M5, and then adjusted by the flow's post-tree script.
+Every SRAM's clock pin is taken off the tree before it is built and hung
+afterwards on the branch that arrives about 50 ps ahead of the mean
+register arrival, because every SRAM input needs 50 ps of hold (design
+review R7). The tree builder would put the SRAMs and the tiles on a macro
+tree of their own, which clocked the tiles 500 to 700 ps after the top's
+registers in a trial.
+
+A tile's registers see its clock pin's arrival plus the tile tree's own
+insertion delay (384 ps at the slow corner after the tile's tree, run 9 of
+the run records). At the top, each tile pin therefore gets a buffer chain
+of its own from the ``core_clk`` port, a driver every 150 um along the
+south band and up the channel west of the tile, and the rest of the top's
+tree is delayed by a delay line after the port until the farthest tile's
+chain leads the top's registers by exactly that insertion delay. The nearer
+tiles' chains end in delay buffers. Placement models the lead by a negative
+ideal latency at the tile pins, which the tree replaces.
+
+The port buffer of ``lite_clk_out`` is taken off the mux output while the
+tree is built, because the tree builder skips a clock net that drives a
+buffer, and the ``lite_clk`` registers would be left without a tree.
+
 5.2 Resets
 ----------
 
@@ -374,10 +397,12 @@ the top's clock tree to the tile's. A lockup latch also stands where a chain
 passes between the ``lite_clk`` and ``core_clk`` branches. Every chain holds
 one 48th of the top's flops and one twelfth of one tile's, so the lengths
 agree to within two flops, well under the 2% limit. Chains are stitched in
-placement order. The first synthesis gave 9,196 flops per tile at
-``QUEUE_DEPTH`` 32, so a chain is estimated at about 900 flops and a load at
-about 9 us at 100 MHz (estimate, to be replaced by the synthesis at the
-planned depth).
+placement order after placement: the top's flops are shared among the
+tiles by position, the west region going with tile 0, and each share is cut
+into chain segments in snake order that end beside the tile's scan pin. At
+``QUEUE_DEPTH`` 16 a tile has 8,782 scan flops and the top 7,025, so the
+chains hold 878 or 879 flops and a load takes about 8.8 us at 100 MHz (run 9
+of the run records). The integration view is in the test access document.
 
 The following flops are not scanned: the ``lbs_sync`` and ``lbs_reset_sync``
 stages, the ``lite_clk`` divider and the TAP.

@@ -230,6 +230,95 @@ if { [llength $block_pins] > 0 } {
 }
 
 # ----------------------------------------------------------------------------
+# lite_clk branch
+# ----------------------------------------------------------------------------
+
+# lite_clk comes from the divider flop through the clock mux in the
+# functional modes, and from the mux's core_clk input in the scan modes. On
+# a leaf of the tree, the divider put the lite_clk registers about 450 ps
+# after the core_clk registers, and the scan path put them about 340 ps
+# ahead, so hold repair in one mode broke setup in the other. The divider's
+# clock pin is hung on the branch that brings the lite_clk registers nearest
+# the core_clk registers, and the mux's core_clk input takes delay buffers
+# until the same holds in shift mode.
+proc lbs_lite_arrival { } {
+  set pins [all_registers -clock lite_clk -edge_triggered -clock_pins]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set divider ""
+foreach inst [$block getInsts] {
+  if { [string match u_clock_reset.lite_divider* [$inst getName]] } {
+    set divider $inst
+  }
+}
+set lite_mux [$block findInst u_clock_reset.u_lite_clock_mux.u_mux]
+if { $divider ne "" && $lite_mux ne "NULL" } {
+  estimate_parasitics -placement
+  set core_arrival [lbs_register_arrival]
+  set lite_arrival [lbs_lite_arrival]
+  set divider_pin  [$divider findITerm CLK]
+  set target [expr {[lbs_arrival $divider_pin] - ($lite_arrival - $core_arrival)}]
+  lassign [$divider_pin getAvgXY] -> pin_x pin_y
+
+  set best "NULL"
+  set best_error 1e9
+  foreach branch [lbs_tree_branches [[$block findBTerm core_clk] getNet]] {
+    if { [string match lbs_block_* [$branch getName]] } {
+      continue
+    }
+    set driver [lbs_branch_driver $branch]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    if { (abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) > 150.0 } {
+      continue
+    }
+    set error [expr {abs([lbs_arrival $driver] - $target)}]
+    if { $error < $best_error } {
+      set best $branch
+      set best_error $error
+    }
+  }
+  if { $best eq "NULL" } {
+    utl::error FLW 956 "no clock branch near the lite_clk divider"
+  }
+  $divider_pin disconnect
+  $divider_pin connect $best
+  estimate_parasitics -placement
+  puts $report [format "%-44s %-8s %-40s %9.1f %9.1f" [$divider getName] CLK [$best getName] \
+    $target [lbs_arrival $divider_pin]]
+  utl::info FLW 957 [format "lite_clk registers %.1f ps after core_clk, was %.1f" \
+    [expr {[lbs_lite_arrival] - [lbs_register_arrival]}] [expr {$lite_arrival - $core_arrival}]]
+
+  # Scan modes
+  set functional_mode $::env(SIGNOFF_MODE)
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc $::env(LBS_SDC_FILE)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set lead [expr {[lbs_register_arrival] - [lbs_lite_arrival]}]
+  set mux_pin [$lite_mux findITerm A1]
+  lassign [$mux_pin getAvgXY] -> mux_x mux_y
+  set added 0
+  if { $lead > 10.0 } {
+    set added [lbs_delay_to $mux_pin [$mux_pin getNet] [expr {[lbs_arrival $mux_pin] + $lead}] \
+                 $delay_master lbs_lite_scan_delay [expr {$mux_x - 2 * $dbu}] $mux_y]
+  }
+  utl::info FLW 958 [format "Scan-mode lite_clk lead %.1f ps, %d delay buffers, now %.1f ps" \
+    $lead $added [expr {[lbs_register_arrival] - [lbs_lite_arrival]}]]
+  set ::env(SIGNOFF_MODE) $functional_mode
+  read_sdc $::env(LBS_SDC_FILE)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
@@ -317,6 +406,20 @@ if { [info exists ::env(LBS_CTS_PROBE)] } {
 # Repair
 # ----------------------------------------------------------------------------
 
+# With both corners loaded, a divided or forwarded clock's latency mixes
+# the corners (slow data against a fast strobe), and repair then fills the
+# lite_clk paths with buffers that they do not need. The flow leaves those
+# paths out of its repair from here on. Sign-off times them with one corner
+# at a time.
+proc lbs_leave_lite_paths { } {
+  set lite_clocks [get_clocks -quiet {lite_clk lite_clk_out}]
+  if { [llength $lite_clocks] > 0 } {
+    set_false_path -from $lite_clocks
+    set_false_path -to $lite_clocks
+  }
+}
+lbs_leave_lite_paths
+
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -max_buffer_percent $::env(LBS_MAX_BUFFER_PERCENT)
@@ -325,6 +428,7 @@ repair_timing_helper -max_buffer_percent $::env(LBS_MAX_BUFFER_PERCENT)
 set functional_mode $::env(SIGNOFF_MODE)
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(LBS_SDC_FILE)
+lbs_leave_lite_paths
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min
@@ -333,6 +437,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 
 set ::env(SIGNOFF_MODE) $functional_mode
 read_sdc $::env(LBS_SDC_FILE)
+lbs_leave_lite_paths
 set_wire_rc -clock -layer M5
 
 detailed_placement

@@ -75,3 +75,6 @@ export PLACE_DENSITY          = 0.60
 # top has only M7, and inflated cells for 40% overflowed tiles. Global
 # routing after placement showed no overflow in any band or channel.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Placement repair fixes setup only
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/setup_repair.tcl

@@ -1,0 +1,168 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat setup and hold across the top and its tiles
+# ============================================================================
+
+set mode   $::env(SIGNOFF_MODE)
+set corner $::env(LBS_FLAT_CORNER)
+set name   "flat_timing $mode $corner"
+
+proc flat_fail { message } {
+  global name
+  puts "FAIL $name: $message"
+  exit 1
+}
+
+proc flat_setting { variable } {
+  if { [info exists ::env($variable)] } {
+    return [string trim $::env($variable)]
+  }
+  return ""
+}
+
+proc flat_file { variable } {
+  set path [flat_setting $variable]
+  if { $path eq "" } {
+    flat_fail "$variable names no file"
+  }
+  if { ![file exists $path] } {
+    flat_fail "$variable: $path not found"
+  }
+  return $path
+}
+
+set development [expr {[flat_setting LBS_DEVELOPMENT] eq "1"}]
+set estimates {}
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+
+# The level's lists also hold the tile's own timing views, which the flat
+# netlist replaces
+switch -- $corner {
+  slow    { set libraries $::env(SLOW_LIB_FILES) ; set block_libraries [flat_setting LBS_SLOW_BLOCK_LIBS] }
+  fast    { set libraries $::env(FAST_LIB_FILES) ; set block_libraries [flat_setting LBS_FAST_BLOCK_LIBS] }
+  default { flat_fail "LBS_FLAT_CORNER is '$corner', not slow or fast" }
+}
+foreach library $libraries {
+  if { $library ni $block_libraries } {
+    read_liberty $library
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+# OpenSTA keeps the tile as a module of the netlist, so the top's SDC
+# reaches the tile's pins by name
+set tile_netlist [flat_file LBS_FLAT_TILE_NETLIST]
+set top_netlist  [flat_file LBS_FLAT_TOP_NETLIST]
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design -no_black_boxes lbs_top
+
+set tiles [lsort [lmap tile [get_cells -filter "ref_name == lbs_tile" *] { get_full_name $tile }]]
+if { $tiles ne {u_tile0 u_tile1 u_tile2 u_tile3} } {
+  flat_fail "expected tiles u_tile0 to u_tile3, found {$tiles}"
+}
+foreach tile $tiles {
+  if { [llength [get_cells $tile/*]] == 0 } {
+    flat_fail "$tile links to no netlist of lbs_tile"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The hardened tile has one layout, so every copy reads the same SPEF under
+# its own instance path
+set tile_spef [flat_setting LBS_FLAT_TILE_SPEF]
+set top_spef  [flat_setting LBS_FLAT_TOP_SPEF]
+set missing {}
+foreach spef [list $tile_spef $top_spef] {
+  if { $spef eq "" || ![file exists $spef] } {
+    lappend missing "'$spef'"
+  }
+}
+if { [llength $missing] } {
+  if { !$development } {
+    flat_fail "no SPEF read, [join $missing { and }] not found"
+  }
+  puts "$name: no SPEF read, [join $missing { and }] not found, wires are ideal"
+  lappend estimates "no SPEF read"
+} else {
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+  }
+  read_spef $top_spef
+
+  # Nets that cross a tile's edge are split between two files, so only a
+  # driver with no parasitics at all fails
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set report [sta::redirect_string_end]
+  puts $report
+  if { ![regexp {Found (\d+) unannotated drivers} $report -> unannotated] } {
+    flat_fail "unreadable report_parasitic_annotation: '$report'"
+  }
+  if { $unannotated > 0 } {
+    flat_fail "$unannotated drivers have no parasitics"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The SDC counts port budgets from the built tree's mean arrival. A
+# development run reads netlists from before the tree, so its clocks stay
+# ideal.
+if { $development } {
+  set ::clock_tree_built 0
+  lappend estimates "clocks ideal"
+  read_sdc $::env(LBS_ROOT)/constraints/lbs_top.sdc
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(LBS_ROOT)/constraints/lbs_top.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+foreach figure [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+  if { ![string is double -strict $figure] } {
+    flat_fail "the timer gave no slack ('$figure')"
+  }
+}
+
+set cells [llength [get_cells -hierarchical *]]
+puts [format "%s: %d instances, tile %s, top %s" $name $cells $tile_netlist $top_netlist]
+if { [llength $estimates] } {
+  puts "$name: DEVELOPMENT run, [join $estimates {, }], not a sign-off result"
+}
+
+# A development run never passes, whatever its slack
+set met [expr {[llength $estimates] ? "DEVELOPMENT" : "PASS"}]
+set failed 0
+foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
+  set figure [format "%s WNS %.1f ps, TNS %.1f ps (limit 0)" $check $wns $tns]
+  if { $wns < 0 } {
+    puts "FAIL $name: $figure"
+    set failed 1
+  } else {
+    puts "$met $name: $figure"
+  }
+}
+exit $failed

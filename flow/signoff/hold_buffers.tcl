@@ -1,0 +1,68 @@
+# ============================================================================
+# hold_buffers.tcl
+# Hold-repair buffer area against the cell area
+# ============================================================================
+
+source $::env(LBS_ROOT)/flow/scripts/load_level.tcl
+
+set level $::env(DESIGN_NAME)
+set limit 10.0
+
+set database [lbs_database final]
+if { ![file exists $database] } {
+  puts "FAIL hold_buffers $level: database $database not found"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+# repair_timing -hold names each buffer it inserts hold<N>. The cell area
+# leaves out taps, fill, decap and macros.
+set hold_pattern {^hold[0-9]+$}
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if { [string match BLOCK* $type] || $type in {CORE_SPACER CORE_WELLTAP} } {
+    continue
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if { [regexp $hold_pattern [$inst getName]] } {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+    incr masters([$master getName])
+  }
+}
+if { $cell_area <= 0 } {
+  puts "FAIL hold_buffers $level: no standard cells in $database"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set used {}
+foreach name [lsort [array names masters]] {
+  lappend used "$name $masters($name)"
+}
+puts [format "hold_buffers %s: %d buffers, %.1f um2 of %.1f um2 cell area (%s)" \
+        $level $hold_count $hold_area $cell_area $database]
+if { $hold_count > 0 } {
+  puts "hold_buffers $level: masters [join $used {, }]"
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+set figure [format "%.2f%% of cell area (limit %.1f%%)" $share $limit]
+if { $share >= $limit } {
+  puts "FAIL hold_buffers $level: $figure"
+  exit 1
+}
+puts "PASS hold_buffers $level: $figure"

@@ -1,0 +1,49 @@
+// ============================================================================
+// bist_fault_short.v
+// Memory array with two shorted bits in one word
+// ============================================================================
+
+module bist_fault_short #(
+  parameter WORDS     = 64,
+  parameter ADDR_BITS = 6,
+  parameter WIDTH     = 256
+) (
+  input                      clk,
+  input                      enable,
+  input      [31:0]          victim_word,
+  input      [31:0]          victim_bit,
+  input      [31:0]          victim_value,
+  input      [31:0]          aggressor_word,
+  input      [31:0]          aggressor_bit,
+  input      [31:0]          aggressor_value,
+  input                      read,
+  input      [ADDR_BITS-1:0] read_addr,
+  output reg [WIDTH-1:0]     read_data,
+  input                      write,
+  input      [ADDR_BITS-1:0] write_addr,
+  input      [WIDTH-1:0]     write_data,
+  input      [WIDTH-1:0]     write_mask
+);
+
+  reg [WIDTH-1:0] memory [0:WORDS-1];
+  reg [WIDTH-1:0] word;
+  reg             both;
+
+  // Bits victim_bit and aggressor_bit of the victim word both store the AND
+  // (victim_value 0) or the OR (victim_value 1) of the values written to them.
+  always @(posedge clk) begin
+    if (enable && read) begin
+      read_data <= memory[read_addr];
+    end
+    if (enable && write) begin
+      word = (memory[write_addr] & ~write_mask) | (write_data & write_mask);
+      if (write_addr == victim_word) begin
+        both = victim_value[0] ? (word[victim_bit] | word[aggressor_bit]) : (word[victim_bit] & word[aggressor_bit]);
+        word[victim_bit] = both;
+        word[aggressor_bit] = both;
+      end
+      memory[write_addr] = word;
+    end
+  end
+
+endmodule
