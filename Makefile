@@ -252,7 +252,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 
 # Global and detailed routing
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
-	$(STAMP) $$@ $$< $$($(1)_B)/cts.sdc \
+	$(STAMP) $$@ $$< $$($(1)_B)/cts.sdc $$($(1)_EXTRA_ROUTE_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
@@ -288,6 +288,7 @@ lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
                                  $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
 
 lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl
+lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing
 
 # The top's chains continue into the tile's
 lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
@@ -337,6 +338,13 @@ $(TILE_VIEWS)/lbs_tile.lef: $(BUILD)/lbs_tile/views.stamp
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# The bump feed points of the top's IR check, written into a committed file
+# from the top's power grid
+.PHONY: bump-sources
+bump-sources: $(BUILD)/lbs_top/floorplan.odb
+	$(call orfs_run,lbs_top,flow/scripts/bump_sources.tcl,bump_sources,\
+	  LBS_BUMP_FILE=$(LBS_ROOT)/signoff/lbs_top_power.toml)
 
 # Both levels to GDS, the sign-off command on the tile and then the top, and
 # the project's own scripts for what the command does not measure. Every

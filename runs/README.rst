@@ -8,11 +8,14 @@ Barranca-LBS Runs
 ====================
 
 Every run that decided something is listed in the following table, failed
-ones included. Timing is at the slow corner with ideal clocks, 5% OCV and
-30 ps setup uncertainty, in ps. Area is placed standard-cell area without
-taps and macros. Overflow is global-route overflow. A dash means the stage
-did not produce the figure. Router violations are those of the last
-detailed-route iteration reached.
+ones included. Timing is in ps with 5% OCV and the specification's
+uncertainty: up to placement at the slow corner with ideal clocks, at the
+tree stage at the slow corner with propagated clocks and placement
+parasitics, and for a sign-off run the worst over all modes and corners
+with extracted parasitics. Area is standard-cell area without taps and
+macros. Overflow is global-route overflow. A dash means the stage did not
+produce the figure. Router violations are those of the last detailed-route
+iteration reached; the sign-off DRC result is in the run's record.
 
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================
 Run   Level and change               Stage         WNS      TNS        Hold    Overflow  Router      Area (um2)  Record
@@ -26,4 +29,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 6     top, per-column reset trees    placement     -71.1    -5,120     0       199       --          5,265       r04_top_column_resets
 7     tile, trial tree and route     route, stop   -13.0    --         --      0         17,131      --          r05_tile_trial_route
 8     top, staged BIST control       placement     0.0      0          0       0         --          5,294       r06_top_bist_staging
+9     tile, scan and clock tree      tree          -37.0    --         +8.1    --        --          7,443       r07_tile_scan_tree
+10    tile, route, GDS, sign-off     sign-off      -55.7    --         -32.4   0         0           7,651       r08_tile_route
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/lbs_top.limits.toml"
+include  = ["signoff/lbs_top.limits.toml", "signoff/lbs_top_power.toml"]
 design   = "designs/lbs_top.json"
 patience = 4
 

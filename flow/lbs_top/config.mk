@@ -78,3 +78,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Placement repair fixes setup only
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/setup_repair.tcl
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Scan nets between the bands across a tile kept 199 gcells of overflow
+# each: 25 nets after 10 rounds, one after 30 (run 11). The global route
+# goes on with it, and the detailed router, which may leave the guides,
+# settles it.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                -allow_congestion -verbose
+
+# Repair after global routing took over a minute per 1,000 nets in
+# repair_design on the top's long wires, so the top goes to detailed
+# routing with the tree stage's repair, and its last misses are left to a
+# repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
