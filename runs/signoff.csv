@@ -1,0 +1,18 @@
+name,figure,value
+lbs_tile,bench_bist_cycles,4614
+lbs_tile,bench_cycles,5069
+lbs_tile,bench_egress_cycles_per_cell,2.56
+lbs_tile,bench_workload_end_ns,4684
+lbs_tile,bench_workload_start_ns,1612
+lbs_tile,cell_area_um2,7651.29
+lbs_tile,core_area_um2,32982.1
+lbs_tile,die_area_um2,33868.4
+lbs_tile,excepted_endpoints,0
+lbs_tile,exceptions,5
+lbs_tile,hold_slack_ns,-0.032447
+lbs_tile,period_ns,1
+lbs_tile,power_mw,47.3576
+lbs_tile,setup_slack_ns,-0.05568
+lbs_tile,synth_cells,36837
+lbs_tile,timed_endpoints,89428
+lbs_tile,wire_length_um,542855
