@@ -288,7 +288,7 @@ lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
                                  $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
 
 lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl
-lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing
+lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/band_crossing.tcl flow/lbs_top/geometry.tcl
 
 # The top's chains continue into the tile's
 lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb

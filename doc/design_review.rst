@@ -73,7 +73,10 @@ following table.
        256-bit macros.
      - BIST unit simulation with faulty models, shorts and couplings between
        non-adjacent bits included. Bench run bist (``FIGURE bist_cycles``
-       under 5,000). Netlist simulation through the TAP.
+       under 5,000). Netlist simulation through the TAP (``make
+       bist-netlist``): shorts between adjacent and non-adjacent bits
+       flagged with the right macro and first failing address in every
+       macro type.
    * - R4
      - The divider's phase is random after each reset and no port carries
        it. A master dividing on the other edge leaves 70 ps of the 1,070 ps
@@ -113,7 +116,9 @@ following table.
      - Macro clock pins are planned about 50 ps early, the remaining delay
        goes on shared nets ahead of the collar fan-out, and hold-buffer area
        is tracked as its own budget.
-     - Hold-buffer area script per level after each routed run.
+     - Hold-buffer area script per level after each routed run: the
+       SRAM clock pins were hung 50 ps early in runs 9 and 10, and the tile
+       still reached 13.85%, mostly on scan inputs (open, runs 9 and 10).
    * - R8
      - ``scan_en`` is held at 1 in ``shift`` and at 0 in every other mode,
        so its own network is never timed at 10 ns, nor for hold at FF across
@@ -146,7 +151,9 @@ following table.
        Design Plan section 6.3). They keep 18N. Open.
      - BIST unit simulation with faulty models: intra-word couplings in both
        directions detected on the 64-bit and 256-bit macros, and the known
-       group-table escapes listed as expected passes.
+       group-table escapes listed as expected passes. Netlist simulation
+       through the TAP confirms four such escapes on the group tables and
+       their detection on the other macro types.
    * - C2
      - A core reset alone can put a runt pulse on the running AXI4-Lite
        clock. The synchronized reset asserts asynchronously and reaches the

@@ -82,10 +82,12 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/setup_repair.t
 # Routing
 # ----------------------------------------------------------------------------
 
-# Scan nets between the bands across a tile kept 199 gcells of overflow
-# each: 25 nets after 10 rounds, one after 30 (run 11). The global route
-# goes on with it, and the detailed router, which may leave the guides,
-# settles it.
+# Scan nets between the bands across a tile were routed through its blocked
+# layers, 199 gcells of overflow each: 25 nets after 10 rounds, one after
+# 30 (run 11). They are led through the channels by a buffer before the
+# global route, which may still go on with overflow and leave it to the
+# detailed router.
+export PRE_GLOBAL_ROUTE_TCL   = $(LBS_ROOT)/flow/route/band_crossing.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
 
