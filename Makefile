@@ -240,13 +240,15 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
 # Clock tree, then repair with the constraints read again
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/scan.odb FORCE
 	$(STAMP) $$@ $$< $$($(1)_B)/place.sdc $$($(1)_SDC) flow/cts/cts_pre.tcl flow/cts/cts_post.tcl \
+	  flow/scan/scan_reorder.tcl $$($(1)_B)/scan_chains.json \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  "flow/common/platform.mk:Clock tree" "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	cp $$($(1)_B)/scan.odb $$($(1)_R)/3_place.odb
 	cp $$($(1)_B)/place.sdc $$($(1)_R)/3_place.sdc
-	$$(call orfs,$(1),$(PNR_DONT_USE)) do-cts
+	cp $$($(1)_B)/scan_chains.json $$($(1)_B)/cts_chains.json
+	$$(call orfs,$(1),$(PNR_DONT_USE)) do-cts LBS_SCAN_CHAINS=$$($(1)_B)/cts_chains.json
 	cp $$($(1)_R)/4_cts.sdc $$($(1)_B)/cts.sdc
 	cp $$($(1)_R)/4_cts.odb $$@
 
@@ -373,6 +375,8 @@ SCAN_TILE_DB      = $(BUILD)/lbs_tile/final.odb
 SCAN_TOP_DB       = $(BUILD)/lbs_top/final.odb
 SCAN_TILE_NETLIST = $(BUILD)/lbs_tile/final.v
 SCAN_TOP_NETLIST  = $(BUILD)/lbs_top/final.v
+SCAN_TILE_CHAINS  = $(BUILD)/lbs_tile/cts_chains.json
+SCAN_TOP_CHAINS   = $(BUILD)/lbs_top/cts_chains.json
 include tests/scan/scan.mk
 
 # BIST through the TAP on the routed netlists, with faulty memories

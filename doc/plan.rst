@@ -741,5 +741,21 @@ placed-timing target at the slow corner with ideal clocks: the tile with
 +5.8 ps (run 3) and the top with +1.6 ps on its worst path (run 8), after
 the BIST run flag, start pulse and result controls were staged per column.
 
-Scan stitching, clock trees, routing, the hand-off views and sign-off are
-not done.
+The tile has been routed and run through sign-off once (run 10 of the run
+records). Its misses are setup and hold by up to 56 ps on a few endpoints,
+port-register skew, slew on 11 pins, static IR above the tile's 0.6% share
+between the SRAMs, and hold-buffer area of 13.85% against 10%, most of it
+on scan inputs; the chain order by clock leaf after the tree is the fix for
+the last, and is in the flow for the next run.
+
+The top has been placed, stitched and given its clock tree, but not routed
+(run 11). Its tree builder spread two leaf nets over both bands above a
+tile, which the global router can only route through the tile's blocked
+layers. The ``lite_clk`` registers stay 269 ps after the ``core_clk``
+registers, because the divider could not be hung early enough; a chain of
+its own from the clock port, as for the tiles, is the next step.
+
+The requirement's IR check at 1.25 times the higher load needs netlist
+activity for the all-broadcast and all-BIST loads, which does not exist yet.
+An estimate on placed databases with default activity read 5.0% of the
+supply against 3%.

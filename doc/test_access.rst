@@ -55,8 +55,10 @@ and the TAP are not scanned.
 --------------------------
 
 The flow writes one chain definition file for each level, as JSON, beside
-the routed database (``build/lbs_tile/scan_chains.json`` and
-``build/lbs_top/scan_chains.json``). Its keys are listed in the following
+the routed database (``build/lbs_tile/cts_chains.json`` and
+``build/lbs_top/cts_chains.json``). The chains are stitched in placement
+order and then reordered by clock-tree leaf after the tree, within the same
+flops, ports and lockup latches. Its keys are listed in the following
 table.
 
 =================  =====================================================

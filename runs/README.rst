@@ -31,4 +31,5 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 8     top, staged BIST control       placement     0.0      0          0       0         --          5,294       r06_top_bist_staging
 9     tile, scan and clock tree      tree          -37.0    --         +8.1    --        --          7,443       r07_tile_scan_tree
 10    tile, route, GDS, sign-off     sign-off      -55.7    --         -32.4   0         0           7,651       r08_tile_route
+11    top, scan, tree, global route  global route  --       --         -11.1   404       --          --          r09_top_scan_tree
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -53,3 +53,18 @@ With 10 rounds 25 such nets remained. Repair after global routing took over
 a minute per 1,000 nets in ``repair_design`` and was stopped. The top's
 global route now goes on with the overflow (``-allow_congestion``), skips
 its repair, and leaves the net to the detailed router.
+
+A later run of the global route at commit 2de3eb0 first led 37 band-crossing
+nets through the channels with a buffer each (``flow/route/band_crossing.tcl``)::
+
+    [INFO FLW-0965] 37 band-crossing nets led through the channels
+    Total         20523432       4099839           19.98%             1 /  1 / 404
+
+The two nets left with overflow are clock nets of the top's tree
+(``clknet_5_20_0_core_clk_regs`` and ``clknet_5_21_0_core_clk_regs``, 199
+gcells each), whose leaves the tree builder had spread over both bands
+above a tile. The run then stopped after antenna repair, at the parasitic
+estimate (EST-0005), with no guides written, so the top was not detailed
+routed in this pass. The tree needs building with obstructions respected
+(``-obstruction_aware``) or with its leaves kept within one band, before the
+top is routed again.

@@ -402,6 +402,9 @@ if { [info exists ::env(LBS_CTS_PROBE)] } {
   exit
 }
 
+# Scan chains by clock leaf
+source $::env(LBS_ROOT)/flow/scan/scan_reorder.tcl
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
