@@ -55,6 +55,23 @@ The project's own scripts read the routed database as follows::
     PASS vt_share lbs_tile: SLVT 5.6% of cells (limit 25.0%)
     FAIL hold_buffers lbs_tile: 13.85% of cell area (limit 10.0%)
 
+The scan checks read the routed tile. The shift simulation of the routed
+netlist passed, and the chain trace passed every structural item, but the
+chain definition file, written at the stitch, names the old cell of two
+flops that repair resized::
+
+    tile   PASS (12 chains, 731 to 732 flops, 56 bits each, 788 cycles, 0 mismatches, 17 s)
+    FAIL: chain4 element 529 (u_bist.u_ram_engine.code\[1\]$_SDFF_PP0_) differs in cell
+    SCAN CHAINS FAIL (1 checks: lbs_tile chain definition)
+
+The hand-off chain file must be written again from the routed database.
+
+The netlist BIST simulation through the TAP, on the routed tile's netlist
+within the synthesized top, passed all 81 fault cases and confirmed the four
+group-table escapes of the Design Plan::
+
+    bist-netlist: 81 cases, 81 passed, 0 failed
+
 The sign-off figures are: cell area 7,651 um2, power 47.4 mW at the
 workload, setup slack -55.7 ps, hold slack -32.4 ps.
 

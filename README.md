@@ -49,11 +49,12 @@ levels at the real clock, scan stitching of both levels (48 chains, lockup
 latches), the tile through clock tree, routing, GDS, hand-off views and a
 whole `signoff run` (picture in `runs/pictures/lbs_tile_route.png`), and
 the project's own checks, each seen to fail on a bad input: `make xreset`
-(pass), `make bist-netlist` (81 fault cases pass on the synthesized
-netlists, four group-table escapes listed), `scan-check` and `scan-sim`
-(pass on the stitched netlists of placement; not yet run on the routed
-ones), and the utilization, SLVT and hold-buffer scripts (run on the routed
-tile). The IR and flat-timing scripts have run only in their development
+(pass), `make bist-netlist` (81 fault cases pass on the routed tile's
+netlist within the synthesized top, four group-table escapes listed),
+`scan-sim` (passes on the routed tile), `scan-check` (the routed tile's
+chains trace correctly, but its chain file names the pre-repair cell of two
+flops, a listed miss), and the utilization, SLVT and hold-buffer scripts
+(run on the routed tile). The IR and flat-timing scripts have run only in their development
 mode, on placed databases.
 
 RTL freeze: the RTL is frozen at commit 8814895. Later RTL changes need a
