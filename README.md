@@ -84,7 +84,8 @@ section 10:
   word both as 01 and as 10 within the 5,000-cycle limit, so some one-way
   couplings inside a word escape there (Design Plan section 6.3).
 
-`make ci` took 22 minutes on a clean clone, against an aim of 20.
+`make ci` took 22 to 25 minutes on clean clones (commits c4b375a and
+00be1a9), against an aim of 20.
 
 ## Use
 
