@@ -79,13 +79,24 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Placement repair fixes setup only
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/setup_repair.tcl
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree branches across a tile are led through a channel ahead of the
+# common post-tree steps
+export POST_CTS_TCL           = $(LBS_ROOT)/flow/cts/top_cts_post.tcl
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Scan nets between the bands across a tile were routed through its blocked
-# layers, 199 gcells of overflow each: 25 nets after 10 rounds, one after
-# 30 (run 11). They are led through the channels by a buffer before the
-# global route, which may still go on with overflow and leave it to the
+# The global router blocks every layer over a tile, M7 too, and searches
+# near each net's pins. Scan nets between the bands across a tile were
+# routed through the tile, 199 gcells of overflow each: 25 nets after 10
+# rounds, one after 30 (run 11). They are led through the channels by a
+# buffer before the global route, as are nets that reach a tile pin on a
+# channel from afar without a band in their box (test_mode). The clock
+# tree's branches across a tile are led through the channels after the
+# tree. The global route may still go on with overflow and leave it to the
 # detailed router.
 export PRE_GLOBAL_ROUTE_TCL   = $(LBS_ROOT)/flow/route/band_crossing.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
