@@ -29,7 +29,7 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys 
 .PHONY: all synth place scan cts route final views synth-tile synth-top \
         floorplan-tile floorplan-top place-tile place-top scan-tile scan-top \
         cts-tile cts-top route-tile route-top final-tile final-top views-tile \
-        abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
+        eco-tile abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
 
 all: place
 
@@ -52,6 +52,7 @@ scan-top:       $(BUILD)/lbs_top/scan.odb
 cts-tile:       $(BUILD)/lbs_tile/cts.odb
 cts-top:        $(BUILD)/lbs_top/cts.odb
 route-tile:     $(BUILD)/lbs_tile/route.odb
+eco-tile:       $(BUILD)/lbs_tile/eco.odb
 route-top:      $(BUILD)/lbs_top/route.odb
 final-tile:     $(BUILD)/lbs_tile/final.odb
 final-top:      $(BUILD)/lbs_top/final.odb
@@ -240,7 +241,7 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
 # Clock tree, then repair with the constraints read again
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/scan.odb FORCE
 	$(STAMP) $$@ $$< $$($(1)_B)/place.sdc $$($(1)_SDC) flow/cts/cts_pre.tcl flow/cts/cts_post.tcl \
-	  flow/scan/scan_reorder.tcl $$($(1)_B)/scan_chains.json \
+	  flow/scan/scan_reorder.tcl $$($(1)_B)/scan_chains.json $$($(1)_EXTRA_CTS_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  "flow/common/platform.mk:Clock tree" "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
@@ -265,14 +266,25 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	cp $$($(1)_R)/5_route.sdc $$($(1)_B)/route.sdc
 	cp $$($(1)_R)/5_route.odb $$@
 
+# Repair on the routed database with extracted parasitics, in every mode
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
+	$(STAMP) $$@ $$< $$($(1)_SDC) flow/eco/eco.tcl flow/scripts/load_level.tcl flow/common/supplies.tcl \
+	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
+	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call orfs_run,$(1),flow/eco/eco.tcl,eco,LBS_ECO_INPUT=$$($(1)_B)/route.odb \
+	  LBS_ECO_OUTPUT=$$($(1)_B)/eco.tmp.odb LBS_ECO_REPORTS=$$($(1)_B)/reports/eco)
+	mv $$($(1)_B)/eco.tmp.odb $$@
+
 # Fill, final report and GDS
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $$($(1)_EXTRA_FINAL_INPUTS) FORCE
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_EXTRA_FINAL_INPUTS) FORCE
 	$(STAMP) $$@ $$< $$($(1)_B)/route.sdc $$($(1)_EXTRA_FINAL_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  flow/common/platform.mk:Finishing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
-	cp $$($(1)_B)/route.odb $$($(1)_R)/5_route.odb
+	cp $$($(1)_B)/$$($(1)_ROUTED).odb $$($(1)_R)/5_route.odb
 	cp $$($(1)_B)/route.sdc $$($(1)_R)/5_route.sdc
 	$$(call orfs,$(1),$(PNR_DONT_USE)) do-finish do-gds
 	cp $$($(1)_R)/6_final.gds $$($(1)_B)/final.gds
@@ -280,6 +292,11 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	cp $$($(1)_R)/6_final.sdc $$($(1)_B)/final.sdc
 	cp $$($(1)_R)/6_final.spef $$($(1)_B)/final.spef
 	cp $$($(1)_R)/6_final.odb $$@
+
+# Chain definition with the cells that repair left in the routed database
+$(BUILD)/$(1)/final_chains.json: $(BUILD)/$(1)/final.odb
+	openroad -python -exit -no_init -no_splash -threads 1 flow/scripts/final_chains.py \
+	  $$< $$($(1)_B)/cts_chains.json $$@
 endef
 
 # The top's floorplan starts from the tile's views
@@ -290,6 +307,7 @@ lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
                                  $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
 
 lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl
+lbs_top_EXTRA_CTS_INPUTS       = "flow/lbs_top/config.mk:Clock tree" flow/cts/top_cts_post.tcl flow/lbs_top/geometry.tcl
 lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/band_crossing.tcl flow/lbs_top/geometry.tcl
 
 # The top's chains continue into the tile's
@@ -297,6 +315,13 @@ lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
 
 # The top's GDS takes in the routed tile's
 lbs_top_EXTRA_FINAL_INPUTS     = $(BUILD)/lbs_tile/final.gds
+
+# Each level's final stage takes its routed database. The repair on the
+# routed database (eco-tile) is not in the main flow yet: in run 12 its
+# detailed route reported over a million violations in its first pass and
+# was stopped.
+lbs_tile_ROUTED                = route
+lbs_top_ROUTED                 = route
 
 $(eval $(call level_rules,lbs_tile))
 $(eval $(call level_rules,lbs_top))
@@ -327,7 +352,7 @@ $(BUILD)/lbs_tile/views.stamp: $(BUILD)/lbs_tile/final.odb FORCE
 	$(STAMP) $@ $< $(BUILD)/lbs_tile/final.spef $(strip $(call lbs_sdc,lbs_tile)) \
 	  flow/scripts/abstract.tcl flow/scripts/load_level.tcl flow/scripts/write_modes.tcl "=$(TOOL_VERSIONS)"
 
-$(TILE_VIEWS)/lbs_tile.lef: $(BUILD)/lbs_tile/views.stamp
+$(TILE_VIEWS)/lbs_tile.lef: $(BUILD)/lbs_tile/views.stamp $(BUILD)/lbs_tile/final_chains.json
 	mkdir -p $(@D)
 	$(foreach corner,slow typical fast,\
 	  $(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,views_$(corner),CORNERS=$(corner) LBS_VIEW_STAGE=final LBS_VIEW_DIR=$(@D)) && ) true
@@ -336,6 +361,7 @@ $(TILE_VIEWS)/lbs_tile.lef: $(BUILD)/lbs_tile/views.stamp
 	cp $(BUILD)/lbs_tile/final.v $(@D)/lbs_tile.v
 	cp $(BUILD)/lbs_tile/final.spef $(@D)/lbs_tile.spef
 	cp $(BUILD)/lbs_tile/final.gds $(@D)/lbs_tile.gds
+	cp $(BUILD)/lbs_tile/final_chains.json $(@D)/lbs_tile_chains.json
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -355,7 +381,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 
-signoff: final-tile views-tile final-top
+signoff: final-tile views-tile final-top $(BUILD)/lbs_top/final_chains.json
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
@@ -368,15 +394,15 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/lbs_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks: xreset scan-check scan-sim bist-netlist own-signoff
+own-checks: xreset scan-check scan-sim bist-netlist activity own-signoff
 
 # Scan chains of the routed levels
 SCAN_TILE_DB      = $(BUILD)/lbs_tile/final.odb
 SCAN_TOP_DB       = $(BUILD)/lbs_top/final.odb
 SCAN_TILE_NETLIST = $(BUILD)/lbs_tile/final.v
 SCAN_TOP_NETLIST  = $(BUILD)/lbs_top/final.v
-SCAN_TILE_CHAINS  = $(BUILD)/lbs_tile/cts_chains.json
-SCAN_TOP_CHAINS   = $(BUILD)/lbs_top/cts_chains.json
+SCAN_TILE_CHAINS  = $(BUILD)/lbs_tile/final_chains.json
+SCAN_TOP_CHAINS   = $(BUILD)/lbs_top/final_chains.json
 include tests/scan/scan.mk
 
 # BIST through the TAP on the routed netlists, with faulty memories
@@ -390,3 +416,6 @@ include flow/signoff/signoff_scripts.mk
 
 # Four-state reset simulation
 include tests/xreset/xreset.mk
+
+# Netlist activity of the two IR loads
+include tests/activity/activity.mk
