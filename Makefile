@@ -279,7 +279,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 
 # Fill, final report and GDS
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_EXTRA_FINAL_INPUTS) FORCE
-	$(STAMP) $$@ $$< $$($(1)_B)/route.sdc $$($(1)_EXTRA_FINAL_INPUTS) \
+	$(STAMP) $$@ $$< $$($(1)_B)/route.sdc $$($(1)_EXTRA_FINAL_INPUTS) $$($(1)_EXTRA_FINAL_SETTINGS) \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  flow/common/platform.mk:Finishing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
@@ -315,6 +315,7 @@ lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
 
 # The top's GDS takes in the routed tile's
 lbs_top_EXTRA_FINAL_INPUTS     = $(BUILD)/lbs_tile/final.gds
+lbs_top_EXTRA_FINAL_SETTINGS   = flow/lbs_top/config.mk:Finishing flow/route/final_rc.tcl
 
 # Each level's final stage takes its routed database. The repair on the
 # routed database (eco-tile) is not in the main flow yet: in run 12 its

@@ -88,7 +88,7 @@ reason = "the done flag is a level that stays until the next start, and reaches 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bist_ctrl.result_fail*"]
+from   = ["u_bist_ctrl.table_fail*", "u_bist_ctrl.tile_result*"]
 reason = "the fail flags and first failing addresses are static while done is 1, and the TAP captures them only when the synchronized done says so"
 
 # ----------------------------------------------------------------------------
@@ -96,10 +96,10 @@ reason = "the fail flags and first failing addresses are static while done is 1,
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "lbs_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan flops and chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread, and the top's chains reach the tiles' scan inputs only in the layout"
 
 [[allow]]
 what   = "latch"

@@ -370,7 +370,10 @@ module lbs_tb;
     return 0.3 + 0.05 * (step < 4 ? step : step + 1);
   endfunction
 
+  // The design's own assertions wait until reset has reached every
+  // register, since a netlist starts from random state
   task automatic power_on();
+    $assertoff(0, dut);
     core_rst_n = 0;
     lite_rst_n = 0;
     trst_n     = 0;
@@ -386,6 +389,7 @@ module lbs_tb;
     end
     repeat (20) @(posedge core_clk);
     repeat (3) @(posedge tck);
+    $asserton(0, dut);
     @(posedge core_clk);
     #(0.3 * period_ns);
     trst_n     = 1;

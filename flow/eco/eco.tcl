@@ -136,6 +136,15 @@ utl::info FLW 980 "$added cells added, $rerouted nets to route again"
 
 global_route -end_incremental
 
+# The routed database keeps every net's guides, and the detailed router
+# routes each net that has them: 1.3 million violations in its first pass
+# when all were kept (run 12). Only the touched nets keep theirs.
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    $net clearGuides
+  }
+}
+
 # Detailed route of the touched nets
 set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
 foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed

@@ -107,3 +107,8 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_ite
 # routing with the tree stage's repair, and its last misses are left to a
 # repair on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(LBS_ROOT)/flow/route/final_rc.tcl
