@@ -741,21 +741,29 @@ placed-timing target at the slow corner with ideal clocks: the tile with
 +5.8 ps (run 3) and the top with +1.6 ps on its worst path (run 8), after
 the BIST run flag, start pulse and result controls were staged per column.
 
-The tile has been routed and run through sign-off once (run 10 of the run
-records). Its misses are setup and hold by up to 56 ps on a few endpoints,
-port-register skew, slew on 11 pins, static IR above the tile's 0.6% share
-between the SRAMs, and hold-buffer area of 13.85% against 10%, most of it
-on scan inputs; the chain order by clock leaf after the tree is the fix for
-the last, and is in the flow for the next run.
+Both levels have been routed to GDS and run whole through sign-off (runs
+12 and 13 of the run records). The tile misses setup by 15 ps on boundary
+paths and hold by 42 ps in the capture mode, from ``scan_en`` to the scan
+enables, and misses port-register skew, slew on 22 pins and its 0.6% IR
+share. The chain order by clock leaf after the tree took its hold buffers
+from 13.85% to 7.49% of cell area. A repair on the routed database reads
+the same misses and repairs them, but its detailed route of the touched
+nets has not yet run to the end.
 
-The top has been placed, stitched and given its clock tree, but not routed
-(run 11). Its tree builder spread two leaf nets over both bands above a
-tile, which the global router can only route through the tile's blocked
-layers. The ``lite_clk`` registers stay 269 ps after the ``core_clk``
-registers, because the divider could not be hung early enough; a chain of
-its own from the clock port, as for the tiles, is the next step.
+The top's clock tree spreads its registers over 440 ps at the slow corner,
+and the tile pins arrive 308 ps apart from tile 0 to tile 3, because the
+flow balanced the tree with both corners loaded. With the long nets that
+got no repair after the global route, this gives setup misses up to 775 ps,
+hold misses up to 314 ps and port-register skew of 252 ps. The tree needs
+balancing at one corner at a time, and the top a repair after the global
+route or on the routed database. The ``lite_clk`` divider's clock pins miss
+the clock slew limit.
 
-The requirement's IR check at 1.25 times the higher load needs netlist
-activity for the all-broadcast and all-BIST loads, which does not exist yet.
-An estimate on placed databases with default activity read 5.0% of the
-supply against 3%.
+The global router's grid has no free track over a tile on any layer, M7
+included. Every net across a tile is therefore led through the channels,
+clock branches included.
+
+Static IR misses at both levels. The top's check reads 12.9% on VSS at tile
+1 against 1.8%, where the tiles' current enters through the M6 to M7 vias
+under the top's straps, and the check at 1.25 times the all-broadcast load
+reads 4.6% against 3% with netlist activity.

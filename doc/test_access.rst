@@ -55,16 +55,18 @@ and the TAP are not scanned.
 --------------------------
 
 The flow writes one chain definition file for each level, as JSON, beside
-the routed database (``build/lbs_tile/cts_chains.json`` and
-``build/lbs_top/cts_chains.json``). The chains are stitched in placement
+the routed database (``build/lbs_tile/final_chains.json`` and
+``build/lbs_top/final_chains.json``), and the tile's goes with its hand-off
+views as ``lbs_tile_chains.json``. The chains are stitched in placement
 order and then reordered by clock-tree leaf after the tree, within the same
-flops, ports and lockup latches. Its keys are listed in the following
-table.
+flops, ports and lockup latches. Each element names the cell of its flop in
+the routed database, since repair resizes some scan flops after the tree.
+Its keys are listed in the following table.
 
 =================  =====================================================
 Key                Content
 =================  =====================================================
-``generator``      The flow script that wrote the file
+``generator``      The flow scripts that wrote the file
 ``format``         ``scan chain definition 1``
 ``design``         ``lbs_tile`` or ``lbs_top``
 ``shift``          Shift clock, scan enable and its value, and constants

@@ -32,4 +32,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 9     tile, scan and clock tree      tree          -37.0    --         +8.1    --        --          7,443       r07_tile_scan_tree
 10    tile, route, GDS, sign-off     sign-off      -55.7    --         -32.4   0         0           7,651       r08_tile_route
 11    top, scan, tree, global route  global route  --       --         -11.1   404       --          --          r09_top_scan_tree
+12    tile, chains by clock leaf     sign-off      -15.3    -159       -41.5   0         0           7,125       r10_tile_scan_order
+13    top, channel leads, GDS        sign-off      -775.4   -85,480    -313.6  0         0           6,369       r11_top_route
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -4,15 +4,29 @@ lbs_tile,bench_cycles,5069
 lbs_tile,bench_egress_cycles_per_cell,2.56
 lbs_tile,bench_workload_end_ns,4684
 lbs_tile,bench_workload_start_ns,1612
-lbs_tile,cell_area_um2,7651.29
+lbs_tile,cell_area_um2,7124.9
 lbs_tile,core_area_um2,32982.1
 lbs_tile,die_area_um2,33868.4
 lbs_tile,excepted_endpoints,0
 lbs_tile,exceptions,5
-lbs_tile,hold_slack_ns,-0.032447
+lbs_tile,hold_slack_ns,-0.041519
 lbs_tile,period_ns,1
 lbs_tile,power_mw,47.3576
-lbs_tile,setup_slack_ns,-0.05568
+lbs_tile,setup_slack_ns,-0.015303
 lbs_tile,synth_cells,36837
 lbs_tile,timed_endpoints,89428
-lbs_tile,wire_length_um,542855
+lbs_tile,wire_length_um,526792
+lbs_top,bench_bist_cycles,4614
+lbs_top,bench_cycles,5069
+lbs_top,bench_egress_cycles_per_cell,2.56
+lbs_top,bench_workload_end_ns,4684
+lbs_top,bench_workload_start_ns,1612
+lbs_top,cell_area_um2,6368.72
+lbs_top,core_area_um2,273225
+lbs_top,die_area_um2,276443
+lbs_top,hold_slack_ns,-0.313567
+lbs_top,period_ns,1
+lbs_top,power_mw,249.448
+lbs_top,setup_slack_ns,-0.775378
+lbs_top,synth_cells,25796
+lbs_top,wire_length_um,2.31638e+06

@@ -100,16 +100,54 @@ if { [llength $missing] } {
   read_spef $top_spef
 
   # Nets that cross a tile's edge are split between two files, so only a
-  # driver with no parasitics at all fails
+  # driver with no parasitics at all fails. The tree's dummy loads
+  # (clkload*) drive no net and have nothing to annotate.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
-  puts $report
-  if { ![regexp {Found (\d+) unannotated drivers} $report -> unannotated] } {
-    flat_fail "unreadable report_parasitic_annotation: '$report'"
+  set listed -1
+  set unannotated 0
+  set loadless 0
+  set reading 0
+  foreach line [split $report "\n"] {
+    if { [regexp {^Found (\d+) unannotated drivers} $line -> listed] } {
+      set reading 1
+      continue
+    }
+    if { [regexp {^Found \d+ partially unannotated drivers} $line] } {
+      set reading 0
+      continue
+    }
+    set pin_name [string trim $line]
+    if { $listed < 0 || !$reading || $pin_name eq "" } {
+      continue
+    }
+    # An input port always counts, as its net reaches the design
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] == 0 } {
+      if { [llength [get_ports -quiet $pin_name]] == 0 } {
+        flat_fail "unannotated driver '$pin_name' is neither a pin nor a port"
+      }
+      incr unannotated
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if { [llength $net] } {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if { [llength $loads] == 0 } {
+      incr loadless
+    } else {
+      incr unannotated
+    }
   }
+  if { $listed < 0 } {
+    flat_fail "unreadable report_parasitic_annotation: '[string range $report 0 200]'"
+  }
+  puts "$name: $listed drivers without parasitics, $loadless of them with no load"
   if { $unannotated > 0 } {
-    flat_fail "$unannotated drivers have no parasitics"
+    flat_fail "$unannotated drivers with loads have no parasitics"
   }
 }
 
