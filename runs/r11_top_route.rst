@@ -86,7 +86,8 @@ Size, placement, grid, macros, power, parasitics, corners, routing, DRC,
 LVS, constraints, the SDC checks, exceptions, coverage, bench and mutants
 passed. The levels check fails because the tile's run is not PASS, and the
 record check because no top figures had been recorded; they were recorded
-afterwards with ``--only ... --record``. Four checks
+afterwards with ``--only bench,size,placement,slack,routing,power --record``
+and ``--only exceptions,constrained,sdc --record``. Four checks
 failed on the configuration and bench rather than on the layout, and were
 mended and run again with ``--only`` into folders of their own:
 
