@@ -319,8 +319,7 @@ lbs_top_EXTRA_FINAL_SETTINGS   = flow/lbs_top/config.mk:Finishing flow/route/fin
 
 # Each level's final stage takes its routed database. The repair on the
 # routed database (eco-tile) is not in the main flow yet: in run 12 its
-# detailed route reported over a million violations in its first pass and
-# was stopped.
+# detailed route of the touched nets failed.
 lbs_tile_ROUTED                = route
 lbs_top_ROUTED                 = route
 

@@ -748,7 +748,7 @@ enables, and misses port-register skew, slew on 22 pins and its 0.6% IR
 share. The chain order by clock leaf after the tree took its hold buffers
 from 13.85% to 7.49% of cell area. A repair on the routed database reads
 the same misses and repairs them, but its detailed route of the touched
-nets has not yet run to the end.
+nets failed.
 
 The top's clock tree spreads its registers over 440 ps at the slow corner,
 and the tile pins arrive 308 ps apart from tile 0 to tile 3, because the

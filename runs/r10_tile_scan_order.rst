@@ -75,5 +75,13 @@ net's guides from the database and routed the whole tile again (1.3
 million violations at 70% of its first pass, 25.8 GB); it was stopped. The
 script now clears the guides of every net that keeps its wires. Its second
 try read 2,540 guides, but was stopped in its first pass to keep memory for
-the top's detailed route, so the repair is not yet in the flow, and the
-misses above stand.
+the top's detailed route. A third try, alone on 10 threads, read the same
+2,540 guides, counted the untouched nets' wires as violations and stopped::
+
+    Completing 100% with 2101099 violations.
+    Error: checkConnectivity break, net xb_in_data[117]
+    make: *** [/opt/orfs/flow/Makefile:839: run] Error 139
+
+The repair is therefore not in the flow, and the misses above stand. The
+next try is to keep every net's guides and destroy every wire, so that the
+router routes the whole tile again from the global route.

@@ -138,7 +138,10 @@ global_route -end_incremental
 
 # The routed database keeps every net's guides, and the detailed router
 # routes each net that has them: 1.3 million violations in its first pass
-# when all were kept (run 12). Only the touched nets keep theirs.
+# when all were kept (run 12). Only the touched nets keep theirs here, but
+# the router then read the other nets' wires as 2.1 million violations and
+# stopped on a segmentation fault (run 12), so this stage is not in the
+# main flow.
 foreach net [$block getNets] {
   if { [$net getWire] ne "NULL" } {
     $net clearGuides

@@ -62,8 +62,8 @@ Neither level is signed off. The open items, with their figures in `runs/`,
   capture mode from `scan_en`, port-register skew (85 ps against 50 ps),
   slew on 22 pins and its 0.6% IR share (0.88%). A repair on the routed
   database (`make eco-tile`) reads the same misses and repairs them, but its
-  detailed route is not yet limited to the touched nets in a tested run, so
-  it is not in the main flow.
+  detailed route of the touched nets failed (run 12), so it is not in the
+  main flow.
 - The top's clock tree spreads its registers over 440 ps at SS, which with
   the long wires that got no repair after the global route gives setup
   misses up to 775 ps and hold misses up to 314 ps, port-register skew of
