@@ -3,12 +3,13 @@
 # Scan chains traced in the stitched database
 # ============================================================================
 """Usage: openroad -python -exit check_chains.py LEVEL DATABASE CHAINS
-                 [BLOCK_DATABASE BLOCK_CHAINS]
+                 [BLOCK_DATABASE BLOCK_CHAINS] [HANDOFF]
 
 Traces every chain from its scan_in port through the netlist of DATABASE
 and compares it with the chain definition CHAINS. For lbs_top the tile's
 stitched database and definition follow, since the tiles enter the top as
-abstracts. Exits with 1 when any check fails or an input cannot be read.
+abstracts. A scan hand-off file of LEVEL may come last. Exits with 1 when
+any check fails or an input cannot be read.
 """
 
 import json
@@ -255,7 +256,7 @@ def trace_level(block, chain_count, block_chains):
 # Checks of one level
 # ----------------------------------------------------------------------------
 
-def check_level(level, block, definition, block_chains):
+def check_level(level, block, definition, block_chains, handoff=None):
     chain_count = CHAIN_COUNT[level]
     dbu = block.getDbUnitsPerMicron()
     current["level"] = level
@@ -441,7 +442,81 @@ def check_level(level, block, definition, block_chains):
                     break
     report("chain definition", problems, "definition matches the traced chains")
 
+    if handoff is not None:
+        check_handoff(level, traced, block_chains, definition, handoff)
+
     return {(level, c["scan_in"]): c for c in traced if c["scan_out"] != "broken"}
+
+
+# ----------------------------------------------------------------------------
+# Hand-off file
+# ----------------------------------------------------------------------------
+
+def escape(name):
+    """Hand-off names escape a / inside a flat name, as DEF does"""
+    return re.sub(r"(?<!\\)/", r"\\/", name)
+
+
+def flat_cells(chain, block_chains):
+    cells = []
+    for element in chain["elements"]:
+        if element["kind"] != "block":
+            cells.append((element["kind"], escape(element["instance"]), element["cell"]))
+            continue
+        inner = block_chains.get((BLOCK_MASTER, element["pin"]), {"elements": []})
+        prefix = escape(element["instance"]) + "/"
+        cells += [(inside["kind"], prefix + escape(inside["instance"]), inside["cell"])
+                  for inside in inner["elements"]]
+    return cells
+
+
+def check_handoff(level, traced, block_chains, definition, path):
+    problems = []
+    data = read_chains(path)
+    for key in ("format", "design", "shift_clock", "modes", "chain_count", "chains"):
+        if key not in data:
+            problems.append(f"hand-off file has no '{key}'")
+    if not problems:
+        if data["format"] != "scan hand-off 1" or data["design"] != level:
+            problems.append(f"hand-off file is '{data['format']}' of {data['design']}")
+        shift = definition.get("shift", {})
+        enable = shift.get("scan_enable_value")
+        wanted = {"shift": {"test_mode": 1, SCAN_ENABLE: enable},
+                  "capture": {"test_mode": 1, SCAN_ENABLE: 1 - enable if enable in (0, 1) else None}}
+        for mode, pins in wanted.items():
+            given = data["modes"].get(mode, {}).get("pins")
+            if given != pins:
+                problems.append(f"hand-off gives {given} in {mode}, the definition {pins}")
+        if data["shift_clock"].get("port") != shift.get("clock"):
+            problems.append(f"hand-off shift clock {data['shift_clock'].get('port')}, "
+                            f"definition {shift.get('clock')}")
+        if data["chain_count"] != len(traced) or len(data["chains"]) != len(traced):
+            problems.append(f"hand-off lists {len(data['chains'])} chains, {len(traced)} traced")
+        for chain, written in zip(traced, data["chains"]):
+            cells = flat_cells(chain, block_chains)
+            listed = [(c.get("kind"), c.get("instance"), c.get("cell"))
+                      for c in written.get("cells", [])]
+            flops = sum(1 for cell in cells if cell[0] == "flop")
+            lockups = sum(1 for cell in cells if cell[0] == "lockup")
+            for key, actual in (("name", chain["name"]), ("scan_in", chain["scan_in"]),
+                                ("scan_out", chain["scan_out"]), ("length", flops),
+                                ("inversion", chain["inversion"]), ("lockups", lockups)):
+                if written.get(key) != actual:
+                    problems.append(f"{chain['name']} {key} is {actual}, "
+                                    f"hand-off says {written.get(key)}")
+            if flops != chain["length"]:
+                problems.append(f"{chain['name']} has {chain['length']} flops by the "
+                                f"definitions, {flops} cell by cell")
+            if len(listed) != len(cells):
+                problems.append(f"{chain['name']} has {len(cells)} cells, "
+                                f"hand-off lists {len(listed)}")
+            for position, (got, given) in enumerate(zip(cells, listed)):
+                if got != given:
+                    problems.append(f"{chain['name']} cell {position} is {got[1]} ({got[2]}), "
+                                    f"hand-off lists {given[1]} ({given[2]})")
+                    break
+    report("hand-off file", problems,
+           f"hand-off file {path} lists every traced chain cell by cell")
 
 
 # ----------------------------------------------------------------------------
@@ -450,24 +525,27 @@ def check_level(level, block, definition, block_chains):
 
 def main():
     arguments = sys.argv[1:]
-    if len(arguments) not in (3, 5) or arguments[0] not in CHAIN_COUNT:
+    if not arguments or arguments[0] not in CHAIN_COUNT:
         sys.exit(__doc__)
     level, database_path, chains_path = arguments[:3]
-    if level == "lbs_top" and len(arguments) != 5:
-        sys.exit("FAIL: lbs_top needs the tile's database and chain definition")
+    expected = (5, 6) if level == "lbs_top" else (3, 4)
+    if len(arguments) not in expected:
+        sys.exit("FAIL: lbs_top needs the tile's database and chain definition"
+                 if level == "lbs_top" else __doc__)
+    handoff = arguments[expected[0]] if len(arguments) == expected[1] else None
     for path in arguments[1:]:
         if not os.path.isfile(path):
             sys.exit(f"FAIL: input {path} not found")
 
     block_chains = {}
     keep = []
-    if len(arguments) == 5:
+    if level == "lbs_top":
         database, block = load(arguments[3])
         keep.append(database)
         block_chains = check_level(BLOCK_MASTER, block, read_chains(arguments[4]), {})
     database, block = load(database_path)
     keep.append(database)
-    check_level(level, block, read_chains(chains_path), block_chains)
+    check_level(level, block, read_chains(chains_path), block_chains, handoff)
 
     if failed:
         print(f"SCAN CHAINS FAIL ({len(failed)} checks: {', '.join(failed)})")

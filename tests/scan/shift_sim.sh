@@ -11,9 +11,9 @@ here=$root/tests/scan
 build=${SCAN_SIM_BUILD:-$root/build/scan_sim}
 runs=${SCAN_SIM_RUNS:-tile top}
 tile_netlist=${SCAN_TILE_NETLIST:-$root/build/lbs_tile/scan.v}
-tile_chains=${SCAN_TILE_CHAINS:-$root/build/lbs_tile/scan_chains.json}
+tile_handoff=${SCAN_TILE_HANDOFF:-$root/build/lbs_tile/scan_handoff.json}
 top_netlist=${SCAN_TOP_NETLIST:-$root/build/lbs_top/scan.v}
-top_chains=${SCAN_TOP_CHAINS:-$root/build/lbs_top/scan_chains.json}
+top_handoff=${SCAN_TOP_HANDOFF:-$root/build/lbs_top/scan_handoff.json}
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
@@ -70,55 +70,31 @@ model_files=$(ls "$root"/models/*.v)
 # One level
 # ----------------------------------------------------------------------------
 
-# Lengths and inversions of the chains, from the chain definition
-write_header() {
-  python3 - "$1" "$2" << 'EOF'
-import json
-import sys
-
-data = json.load(open(sys.argv[1], encoding="utf-8"))
-chains = data["chains"]
-lines = [
-    "// chains.vh",
-    f"// Written by tests/scan/shift_sim.sh from {sys.argv[1]}",
-    f"localparam DEFINED_CHAINS = {len(chains)};",
-    f"localparam LONGEST = {max(c['length'] for c in chains)};",
-    "function integer chain_length(input integer chain);",
-    "  case (chain)",
-]
-lines += [f"    {i}: chain_length = {c['length']};" for i, c in enumerate(chains)]
-lines += ["    default: chain_length = 0;", "  endcase", "endfunction",
-          "function chain_inversion(input integer chain);", "  case (chain)"]
-lines += [f"    {i}: chain_inversion = 1'b{c['inversion']};" for i, c in enumerate(chains)]
-lines += ["    default: chain_inversion = 1'b0;", "  endcase", "endfunction"]
-open(sys.argv[2], "w", encoding="utf-8").write("\n".join(lines) + "\n")
-EOF
-}
-
 run_level() {
   local name=$1
-  local chains=$2
-  shift 2
+  shift
   local out=$build/$name
   mkdir -p "$out"
   rm -f "$out/sim.vvp" "$out/sim.log" "$out/chains.vh" "$out/result"
-  run_simulation "$name" "$chains" "$@" > "$out/result"
+  run_simulation "$name" "$@" > "$out/result"
 }
 
 run_simulation() {
   local name=$1
-  local chains=$2
-  shift 2
+  local handoff=$2
+  local level=$3
+  shift 3
   local out=$build/$name
 
-  for file in "$chains" "$@"; do
+  for file in "$handoff" "$@"; do
     if [ ! -f "$file" ]; then
       echo "FAIL (no input $file)"
       return
     fi
   done
-  if ! write_header "$chains" "$out/chains.vh" 2> "$out/header.log"; then
-    echo "FAIL (chain definition $chains cannot be read, see $out/header.log)"
+  if ! python3 "$here/shift_sim_header.py" "$handoff" "$level" "shift_sim_$name.u_$name" \
+       "$out/chains.vh" 2> "$out/header.log"; then
+    echo "FAIL (hand-off file $handoff cannot be read, see $out/header.log)"
     return
   fi
 
@@ -155,10 +131,10 @@ run_simulation() {
 for name in $runs; do
   case $name in
     tile)
-      run_level tile "$tile_chains" "$tile_netlist" &
+      run_level tile "$tile_handoff" lbs_tile "$tile_netlist" &
       ;;
     top)
-      run_level top "$top_chains" "$top_netlist" "$tile_netlist" &
+      run_level top "$top_handoff" lbs_top "$top_netlist" "$tile_netlist" &
       ;;
     *)
       mkdir -p "$build/$name"

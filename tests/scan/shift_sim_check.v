@@ -9,19 +9,24 @@ module shift_sim_check #(
   parameter CHAINS = 12
 ) (
   output reg              core_clk,
+  output                  test_mode,
+  output                  scan_en,
   output reg [CHAINS-1:0] scan_in,
   input      [CHAINS-1:0] scan_out
 );
 
-  // Written by the runner from the chain definition: DEFINED_CHAINS,
-  // LONGEST, chain_length() and chain_inversion()
+  // Written by the runner from the hand-off file: chain lengths and
+  // inversions, shift pins, cell probes, compare_cells and shift_model
   `include "chains.vh"
+
+  assign test_mode = SHIFT_TEST_MODE;
+  assign scan_en   = SHIFT_SCAN_ENABLE;
 
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
 
-  localparam real HALF    = 5.0;
+  localparam real HALF    = PERIOD / 2.0;
   localparam      ZEROS   = 8;
   localparam      ONES    = 8;
   localparam      TOGGLE  = 8;
@@ -65,14 +70,39 @@ module shift_sim_check #(
   integer incomplete;
   integer shortest;
   integer compared [0:CHAINS-1];
+  integer cell_errors;
+  integer cell_checks;
+  integer position;
   reg     expected;
   reg     value;
+
+  // One report for each chain and cycle, at the first cell that differs
+  task check_cells(input integer chain, input integer latch,
+                   input [LONGEST-1:0] probe, input [LONGEST-1:0] model);
+    begin
+      cell_checks = cell_checks + 1;
+      if (probe !== model) begin
+        position = 0;
+        while (probe[position] === model[position]) begin
+          position = position + 1;
+        end
+        cell_errors = cell_errors + 1;
+        if (cell_errors <= SHOWN) begin
+          $display("FAIL: chain %0d, cycle %0d: %s %0d holds %b, expected %b", chain, cycle,
+                   latch ? "lockup latch" : "flop at position", latch ? position : position + 1,
+                   probe[position], model[position]);
+        end
+      end
+    end
+  endtask
 
   initial begin
     core_clk = 1'b0;
     scan_in  = {CHAINS{1'b0}};
-    errors   = 0;
-    shortest = LONGEST;
+    errors      = 0;
+    cell_errors = 0;
+    cell_checks = 0;
+    shortest    = LONGEST;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       compared[chain] = 0;
       if (chain_length(chain) < shortest) begin
@@ -91,7 +121,8 @@ module shift_sim_check #(
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       #(HALF / 2);
 
-      // Compare
+      // Compare, at the ports and at every cell
+      compare_cells;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         source = cycle - chain_length(chain);
         if (source >= 0 && source < PATTERN) begin
@@ -117,6 +148,7 @@ module shift_sim_check #(
         scan_in[chain] = value;
       end
 
+      shift_model;
       #(HALF / 2) core_clk = 1'b1;
       #(HALF)     core_clk = 1'b0;
     end
@@ -129,9 +161,10 @@ module shift_sim_check #(
         incomplete = incomplete + 1;
       end
     end
-    $display("%0d chains, %0d to %0d flops, %0d bits each, %0d cycles, %0d mismatches",
-             CHAINS, shortest, LONGEST, PATTERN, CYCLES, errors);
-    if (errors == 0 && incomplete == 0) begin
+    $display({"%0d chains, %0d to %0d flops, %0d bits each, %0d cycles, %0d mismatches, ",
+              "%0d cell mismatches in %0d compares"},
+             CHAINS, shortest, LONGEST, PATTERN, CYCLES, errors, cell_errors, cell_checks);
+    if (errors == 0 && cell_errors == 0 && incomplete == 0) begin
       $display("SHIFT PASS");
     end else begin
       $display("SHIFT FAIL");

@@ -8,15 +8,19 @@
 module shift_sim_tile;
 
   wire        core_clk;
+  wire        test_mode;
+  wire        scan_en;
   wire [11:0] scan_in;
   wire [11:0] scan_out;
 
   shift_sim_check #(
     .CHAINS (12)
   ) u_check (
-    .core_clk (core_clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .core_clk  (core_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
   );
 
   // Functional inputs stay open. With scan_en at 1 every scan flop and
@@ -28,8 +32,8 @@ module shift_sim_tile;
     .slot_sync  (1'b0),
     .bist_mode  (1'b0),
     .bist_start (1'b0),
-    .test_mode  (1'b1),
-    .scan_en    (1'b1),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );

@@ -8,15 +8,19 @@
 module shift_sim_top;
 
   wire        core_clk;
+  wire        test_mode;
+  wire        scan_en;
   wire [47:0] scan_in;
   wire [47:0] scan_out;
 
   shift_sim_check #(
     .CHAINS (48)
   ) u_check (
-    .core_clk (core_clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .core_clk  (core_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
   );
 
   // test_mode selects core_clk for lite_clk. Functional inputs stay open,
@@ -29,8 +33,8 @@ module shift_sim_top;
     .trst_n     (1'b0),
     .tms        (1'b0),
     .tdi        (1'b0),
-    .test_mode  (1'b1),
-    .scan_en    (1'b1),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
