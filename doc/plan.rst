@@ -616,15 +616,92 @@ and are replaced by synthesis and placement.
        across five clock trees
      - Under 10% of cell area per level, 730 um2 per tile (estimate)
    * - Planned size
-     - Tile 24,000 cells, top 16,000 (estimate). The first synthesis at
-       ``QUEUE_DEPTH`` 32 gave 40,132 per tile and 19,622 in the top, about
-       180,000, so the depth was set to 16
-     - 112,000 with four tiles
+     - Flops that each unit needs at 1.0 GHz times the placed cells per
+       flop of the runs, 8,782 x 4.42 for a tile and 7,304 x 4.96 for the
+       top at ``QUEUE_DEPTH`` 16 (section 8.1)
+     - About 191,500 placed cells, against about 112,000 in the
+       Requirements
 
 The signed-off IR limits are the levels' shares at the measured workload. A
 project script checks the requirement itself: tile and top drops added, at
 1.25 times the higher of the all-broadcast and all-macro BIST loads, with
 active macros counted at 6, 3 and 2 mW.
+
+8.1 Planned size
+----------------
+
+The Requirements estimate about 112,000 placed cells, 24,000 for a tile and
+16,000 for the top. That estimate did not allow for the data stages that
+the pipeline needs at 1.0 GHz or for the cells that the ingress and the
+egress hold in flops. The first synthesis at ``QUEUE_DEPTH`` 32 gave 40,132
+cells a tile and 19,622 in the top, about 180,000 in all, so the depth was
+set to 16, the smallest value allowed (run 1). The estimate does not hold
+there either. The size is therefore derived here from the flops that each
+unit needs and from the cells per flop that the runs show.
+
+The flops of a tile at ``QUEUE_DEPTH`` 16 are listed in the following table,
+counted by instance name in the synthesized netlist of run 9. The data
+stages are the registers of the crossbar links, the cell-buffer write and
+read paths and the two streams, which the stage offsets of section 2.2 need.
+Together with the cells held in flops at the ingress and the egress, they
+take 5,504 of the 8,782 flops.
+
+======================================================  =====
+Group                                                   Flops
+======================================================  =====
+Ingress cell buffer, four cells of 512 bits             2,048
+Egress output buffer, three cells of 512 bits           1,536
+Data stages, the 128-bit input and seven of 256 bits    1,920
+Free list of 128 indices with its fetch stage           1,011
+Four pointer queues of 16 entries, heads and counts     480
+Reorder-buffer valid bits and channel masks             320
+BIST engines, result registers and collars              266
+Sidebands, credits, sequence numbers, lookups, control  570
+Left unnamed by synthesis, mostly two 256-bit stages    631
+Tile                                                    8,782
+======================================================  =====
+
+The flops of the top are listed in the following table, counted the same way
+in the synthesized netlist of run 11. The source and destination stages of
+the crossbars, four links of 290 bits for crossbar A and 268 bits for
+crossbar B, take 4,464 of them.
+
+===================================================  =====
+Group                                                Flops
+===================================================  =====
+Crossbars A and B, stages, selects and control       4,656
+BIST controller, result registers and result stages  913
+AXI4-Lite registers, 16 counters of 32 bits          672
+Group-table lookup pipelines and access              453
+TAP with its 240-bit shift register                  268
+Flag broadcast and credit return                     192
+Clock, resets, counter pulses and unnamed flops      150
+Top                                                  7,304
+===================================================  =====
+
+The cells per flop at each stage are listed in the following table, with
+the cell counts of the run that produced them. Placement adds the buffers
+and the repair of the strip's long wires, and the routed counts also hold
+the clock trees and the hold buffers.
+
+=====  =====  =====================  ====================  =====================
+Level  Flops  Synthesized            Placed                Routed
+=====  =====  =====================  ====================  =====================
+Tile   8,782  36,837 (4.19), run 1   38,826 (4.42), run 3  47,033 (5.36), run 12
+Top    7,304  25,796 (3.53), run 11  36,209 (4.96), run 8  45,584 (6.24), run 13
+=====  =====  =====================  ====================  =====================
+
+At the placed ratios a tile comes to 8,782 x 4.42 = 38,816 cells and the
+top to 7,304 x 4.96 = 36,228. The block therefore holds 4 x 38,816 +
+36,228 = 191,492, about 191,500 placed cells, 1.71 times the 112,000 of the
+Requirements. The top's placement of run 11, which was routed, holds 37,455
+cells (5.13 a flop), which gives about 192,800.
+
+No setting within the Requirements brings the size near 112,000. Each
+pointer-queue entry costs about 175 cells a tile (run 1), and 16 is already
+the smallest queue depth allowed. With the top at 36,228 cells, 112,000
+would leave 18,943 cells for a tile, about 4,300 flops at 4.42 cells a flop,
+fewer than the two cell buffers and the data stages hold on their own.
 
 9 Protocol models
 =================

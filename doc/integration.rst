@@ -1,0 +1,438 @@
+.. ============================================================================
+.. integration.rst
+.. Outline, pins, clocks and views for chip integration
+.. ============================================================================
+
+=================================
+Barranca-LBS Integration Notes
+=================================
+
+1 Design
+========
+
+Barranca-LBS is the multicast switch of the video-distribution router, built
+in ASAP7 at 1.0 GHz. It is handed over as one hard block, ``lbs_top``, that
+holds four routed ``lbs_tile`` instances and 30 SRAM macros. The block is a
+strip of about 6:1 placed east-west between the ingress packet processor to
+the north and the video output block to the south. Ingress streams enter on
+the north edge above their tiles, egress streams leave on the south edge
+below them, and control, AXI4-Lite, scan and test access use the west edge.
+Ports, registers and protocols are given in the Barranca-LBS Interface
+Specification, scan and memory BIST in the Barranca-LBS Test Access
+Integration document.
+
+2 Outline
+=========
+
+The die is 1,275.048 um by 216.810 um, with its origin at the lower left
+corner (``DIE_AREA`` 0 0 1275.048 216.81). The regions inside it are listed
+in the following table, read from the routed database of run 13.
+
+==================  ====================  ==================
+Region              x (um)                y (um)
+==================  ====================  ==================
+Die                 0 to 1,275.048        0 to 216.810
+Core                1.080 to 1,273.968    1.080 to 215.730
+West region         1.080 to 41.472       1.080 to 215.730
+South band          41.472 to 1,273.968   1.080 to 51.840
+Tiles               41.472 to 1,273.968   51.840 to 164.970
+North band          41.472 to 1,273.968   164.970 to 215.730
+Tile ``u_tile0``    41.472 to 340.848     51.840 to 164.970
+Tile ``u_tile1``    352.512 to 651.888    51.840 to 164.970
+Tile ``u_tile2``    663.552 to 962.928    51.840 to 164.970
+Tile ``u_tile3``    974.592 to 1,273.968  51.840 to 164.970
+Group table copy 0  28.792 to 37.152      169.440 to 211.440
+Group table copy 1  28.792 to 37.152      123.120 to 165.120
+==================  ====================  ==================
+
+The channels between the tiles are 11.664 um wide, and the tile pitch is
+311.04 um. The bands and the west region hold the top's logic, and the
+bands carry all east-west nets.
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+The signal pins are listed by edge in the following table, read from the
+routed database of run 13. North and south pins are 0.024 um by 0.096 um on
+M5, west pins 0.096 um by 0.024 um on M4, and all pins touch the die edge.
+Each ingress pin stands straight above the same pin of its tile and each
+egress pin straight below it. The exact position of each pin is in the LEF
+view.
+
+=====  =====  ==============================================  ====  ========================
+Edge   Layer  Ports                                           Pins  Centres (um)
+=====  =====  ==============================================  ====  ========================
+North  M5     ``ing0_*``                                      139   x 235.884 to 269.196
+North  M5     ``ing1_*``                                      139   x 546.924 to 580.236
+North  M5     ``ing2_*``                                      139   x 857.964 to 891.276
+North  M5     ``ing3_*``                                      139   x 1,169.004 to 1,202.316
+South  M5     ``egr0_*``                                      263   x 235.836 to 287.004
+South  M5     ``egr1_*``                                      263   x 546.876 to 598.044
+South  M5     ``egr2_*``                                      263   x 857.916 to 909.084
+South  M5     ``egr3_*``                                      263   x 1,168.956 to 1,220.124
+West   M4     ``scan_en``                                     1     y 2.412
+West   M4     ``scan_in[47:0]``, bit 0 southmost              48    y 3.276 to 43.932
+West   M4     ``scan_out[47:0]``, bit 0 southmost             48    y 44.796 to 85.404
+West   M4     ``test_mode``                                   1     y 86.268
+West   M4     ``s_axil_*``                                    106   y 87.180 to 179.436
+West   M4     ``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``  5     y 180.348 to 183.852
+West   M4     ``core_clk``                                    1     y 188.124
+West   M4     ``core_rst_n``                                  1     y 195.756
+West   M4     ``lite_clk_out``                                1     y 203.388
+West   M4     ``lite_rst_n``                                  1     y 210.972
+East          None                                            0
+=====  =====  ==============================================  ====  ========================
+
+3.2 Supply pins and bumps
+-------------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. In the
+routed database of run 13 its supply pins are the M9 straps, 51 for each
+net, 1.6 um wide and running the full core height from y = 1.071 um to
+y = 215.739 um. The ``VSS`` straps are
+centred at x = 6.08 + 25k um and the ``VDD`` straps at x = 8.08 + 25k um,
+for k = 0 to 50.
+
+The grid is fed by a bump array at 50 um pitch, 25 columns by 4 rows, with
+``VDD`` and ``VSS`` alternating in a checkerboard. Each bump lands on the
+nearest M9 strap of its net, at the points in the following table. The IR
+drop results of the block were computed with the supply entering at these
+100 points (``signoff/lbs_top_power.toml``, written from the power grid by
+``flow/scripts/bump_sources.tcl``), and the chip's bump array must match
+them.
+
+===  =========================  ==================  =====
+Net  x (um)                     y (um)              Bumps
+===  =========================  ==================  =====
+VDD  33.08 + 100j, j = 0 to 12  33.405 and 133.405  26
+VDD  83.08 + 100j, j = 0 to 11  83.405 and 183.405  24
+VSS  31.08 + 100j, j = 0 to 12  83.405 and 183.405  26
+VSS  81.08 + 100j, j = 0 to 11  33.405 and 133.405  24
+===  =========================  ==================  =====
+
+The nominal supply is 0.70 V. The static IR limit of the Barranca-LBS
+Requirements is 3% per rail at 1.25 times the higher of the all-broadcast
+and the all-BIST load. It is shared out as 0.6% for a tile and 1.8% for the
+top at the workload's power, whose drops add.
+
+4 Layers
+========
+
+The block uses all metal layers over its whole outline, and no layer is free
+for the chip's routing across it. Signals route on M2 to M7 (the tiles on M1
+to M6 inside their outlines), and M8 and M9 carry only the power grid. The
+LEF view obstructs M1 to M9 over the die and leaves V9 and Pad to the bumps.
+The use of each layer in run 13 is listed in the following table.
+
+=====  ==========  ========================================================
+Layer  Direction   Use over the block
+=====  ==========  ========================================================
+M1     vertical    Cell pins, supply rails, tile signals
+M2     horizontal  Supply rails at 0.54 um pitch, signals
+M3     vertical    Signals
+M4     horizontal  Signals, SRAM supply rails, west pins
+M5     vertical    Signals, straps at 5.4 um pitch, north and south pins
+M6     horizontal  Signals, straps at 5.4 um pitch (the tiles' supply pins)
+M7     vertical    Top signals, straps at 10.8 um pitch
+M8     horizontal  Straps of 1.6 um at 25 um pitch per net
+M9     vertical    Straps of 1.6 um at 25 um pitch per net, the supply pins
+=====  ==========  ========================================================
+
+5 Clocks
+========
+
+The block has three clocks, listed in the following table with their
+periods by mode. The constraints define each clock with a duty cycle of
+50% and reserve an uncertainty of 30 ps for setup and 10 ps for hold on
+each of them, which must cover the jitter of the clock that the chip
+provides.
+
+================  =========  =============  =================  ==========
+Clock             Direction  func and bist  shift and capture  Edges used
+================  =========  =============  =================  ==========
+``core_clk``      input      1,000 ps       10,000 ps          rising
+``lite_clk_out``  output     2,000 ps       10,000 ps          rising
+``tck``           input      20,000 ps      20,000 ps          both
+================  =========  =============  =================  ==========
+
+``core_clk`` is provided by the chip at 1.0 GHz in the functional and BIST
+modes and by the tester at up to 100 MHz in the scan modes. The block uses
+only its rising edge. The tree inside the block is long. At SS the top's
+registers see ``core_clk`` 1,250 to 1,690 ps after the pin, and the tile
+clock pins 847 ps (tile 0) to 1,156 ps (tile 3) after it, measured at the
+tree stage of run 13. The port budgets of section 7 count from the mean
+arrival at the block's registers, and the chip must therefore clock the
+logic beside the ports with a matching delay. The Liberty views carry the
+tree in their arcs, and the chip clocks them at the pin.
+
+``lite_clk_out`` is made by the block. It is ``core_clk`` divided by 2 from
+rising edges, and its duty cycle does not depend on that of ``core_clk``. It
+is held at 0 while the core is in reset and starts with a rising edge five
+``core_clk`` cycles after ``core_rst_n`` rises, or six, depending on the
+phase of the release. While ``test_mode`` is 1 it is ``core_clk`` itself.
+The chip's AXI4-Lite master must be clocked from this pin, and the master's
+clock delay from the pin counts against its share of the AXI4-Lite budgets.
+
+``tck`` is provided at up to 50 MHz, asynchronous to ``core_clk``. ``tdo``
+is launched on its falling edge, and the TAP budgets assume the 50% duty
+cycle.
+
+6 Resets
+========
+
+The three resets are asynchronous inputs, active low, each with a reset
+synchronizer in its own domain. Their minimum low times are listed in the
+following table. The effect of each reset is given in the Interface
+Specification, section 6.
+
+==============  ===================================  ========================
+Reset           Minimum low time                     Clocks that must run
+==============  ===================================  ========================
+``core_rst_n``  16 ``core_clk`` cycles               ``core_clk``
+``lite_rst_n``  8 ``lite_clk`` cycles                ``lite_clk_out`` running
+``trst_n``      2 ``tck`` and 4 ``core_clk`` cycles  ``tck`` and ``core_clk``
+==============  ===================================  ========================
+
+At power-up the resets are applied in the following order.
+
+1. Start ``core_clk`` and ``tck`` with all three resets low.
+2. Release ``core_rst_n`` after at least 16 ``core_clk`` cycles. The release
+   reaches the tiles seven cycles later, and ``lite_clk_out`` starts five
+   cycles after the release.
+3. Release ``lite_rst_n`` no earlier than 21 ``core_clk`` cycles after
+   ``core_rst_n``, which gives 8 ``lite_clk`` cycles after ``lite_clk_out``
+   has started.
+4. Release ``trst_n`` after at least 2 ``tck`` cycles. Its order against the
+   other two resets is free.
+
+A BIST start must come no earlier than 16 ``core_clk`` cycles after
+``core_rst_n`` rises, as given in the Test Access Integration document. In
+the scan modes ``test_mode`` is 1, each synchronizer passes its pin
+straight through, and the tester drives the resets like any other input.
+
+7 Port budgets
+==============
+
+The budgets of the block's constraints are listed in the following table in
+ps, as the delay outside the block on each path (``set_input_delay`` and
+``set_output_delay``, maximum and minimum). The ``core_clk`` budgets count
+from the mean clock arrival at the block's registers, the AXI4-Lite budgets
+from the ``lite_clk_out`` pin, and the TAP budgets from the mean arrival of
+``tck``.
+
+=====================================================  =========  ================  =============  =========  =======
+Ports                                                  Direction  Clock             func and bist  shift and  Minimum
+                                                                                                   capture
+=====================================================  =========  ================  =============  =========  =======
+``ing<i>_tdata``, ``_tuser``, ``_tlast``, ``_tvalid``  input      ``core_clk``      380            4,000      0
+``ing<i>_tready``                                      output     ``core_clk``      400            4,000      0
+``egr<i>_tready``                                      input      ``core_clk``      400            4,000      0
+``egr<i>_tdata``, ``_tuser``, ``_tlast``, ``_tvalid``  output     ``core_clk``      380            4,000      0
+``s_axil_*`` inputs                                    input      ``lite_clk_out``  900            4,000      0
+``s_axil_*`` outputs                                   output     ``lite_clk_out``  900            4,000      0
+``scan_in``, ``scan_en``, ``test_mode``                input      ``core_clk``      400            4,000      0
+``scan_out``                                           output     ``core_clk``      400            4,000      0
+``tms``, ``tdi``                                       input      ``tck``           8,000          8,000      0
+``tdo``                                                output     ``tck``           8,000          8,000      0
+``core_rst_n``, ``lite_rst_n``, ``trst_n``             input      ``core_clk``      see text       4,000      0
+=====================================================  =========  ================  =============  =========  =======
+
+In the functional and BIST modes ``test_mode`` and ``scan_en`` are held at
+0, so only ``scan_in`` and ``scan_out`` are timed against their budget. In
+these modes each reset pin is bounded instead to 1,000 ps from the pin to
+its synchronizer, with no hold check. In the scan modes the resets are timed
+as inputs on ``core_clk``. The constraints drive each input with a
+``BUFx4_ASAP7_75t_R`` and load each output with 10 fF.
+
+8 Test and BIST control
+=======================
+
+``test_mode`` is a static pin. It is 0 in functional use and in BIST, and 1
+in scan shift and capture, where it passes ``core_clk`` to all scan flops
+and each reset pin straight through its synchronizer. ``scan_en`` selects
+shift. ``scan_in[47:0]`` and ``scan_out[47:0]`` are the 48 chains. The TAP
+pins start the memory BIST and read its results. The chip must hold
+``test_mode`` and ``scan_en`` at 0 outside test, and keep the TAP in
+Test-Logic-Reset when it is not used, with ``trst_n`` low or ``tms`` high.
+Pin states, chain files, instructions, register layouts and the BIST
+sequence are given in the Barranca-LBS Test Access Integration document.
+
+9 Views
+=======
+
+The block is handed over as the views in the following table. Each view is
+written from the routed databases of the two levels, and the timing views
+hold one corner or one mode each. The tile's views were written from the
+routed tile of run 12. The top's views had not been written when run 13 was
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - File
+     - Content and use
+     - Corner or mode
+     - SRAM timing
+   * - ``lbs_top.gds``
+     - Layout of the block with the routed tiles merged. The SRAM and
+       register-file cells are empty, because the kit gives these macros as
+       abstract views only. The chip's stream-out must supply them under
+       the same cell names.
+     - none
+     - not used
+   * - ``lbs_top.lef``
+     - Abstract of class BLOCK with the outline, the signal pins, the M9
+       supply straps and obstructions on M1 to M9. It is read after the
+       kit's technology LEF.
+     - none
+     - not used
+   * - ``lbs_top_slow.lib``, ``lbs_top_typical.lib``, ``lbs_top_fast.lib``
+     - Timing models of the block in the functional mode, one per corner,
+       with the clock tree in their arcs and the tiles timed from their
+       routed views. The matching port constraints are in
+       ``lbs_top_<corner>_ports.sdc``, with the corner's clock arrival
+       folded into each budget.
+     - one corner each
+     - no port arc passes through a macro
+   * - ``lbs_top.v``, ``lbs_tile.v``
+     - Routed netlists. ``lbs_top.v`` instantiates ``lbs_tile`` four times
+       (``u_tile0`` to ``u_tile3``) and the kit's SRAM macros by name. Both
+       are read for gate-level simulation and flat timing.
+     - none
+     - not used
+   * - ``lbs_top.spef``, ``lbs_tile.spef``
+     - Parasitics of each level. The kit has one set of extraction rules,
+       so each file serves all corners. ``lbs_tile.spef`` is read once
+       under each tile instance path.
+     - all corners
+     - not used
+   * - ``lbs_top_func.sdc``, ``lbs_top_shift.sdc``, ``lbs_top_capture.sdc``,
+       ``lbs_top_bist.sdc``
+     - Constraints of each mode for flat timing with the netlists and the
+       parasitics, written from the routed tree with propagated clocks.
+     - one mode each
+     - estimate at slow and fast
+   * - ``lbs_top_scan.json``, ``lbs_top_scan.txt``
+     - Scan chain definition of the block, tile segments included, for the
+       tester's pattern tools.
+     - none
+     - not used
+
+The corners are listed in the following table. The kit's SRAM and
+register-file macros have one view, at TT, 0.70 V and 25 C. The constraints
+time it at all corners with a derate of 0.90 and 1.10 on the macro cells.
+No arc of the Liberty views passes through a macro, but each path into or
+out of a macro, in the block's sign-off and in flat timing with the
+mode constraints, is timed at SS and FF on that typical view. Those figures
+are estimates.
+
+=======  ============  =======  ===========
+Corner   Cell library  Voltage  Temperature
+=======  ============  =======  ===========
+slow     SS            0.63 V   100 C
+typical  TT            0.70 V   25 C
+fast     FF            0.77 V   0 C
+=======  ============  =======  ===========
+
+10 Open items
+=============
+
+Neither level is signed off. The open items are listed in the following
+table with the figures of the sign-off runs of the run records (run 12 for
+the tile, run 13 for the top), at SS unless the table says otherwise.
+Limits are the specification's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 16 12
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Tile setup
+     - -15.3 ps in func and bist, 36 endpoints from ``egr_tready`` and the
+       ingress inputs to boundary registers
+     - 0
+     - 12
+   * - Tile hold
+     - -41.5 ps at FF in capture, 67 scan enables from ``scan_en``. -0.6 ps
+       at FF in func, shift and bist, one scan input
+     - 0
+     - 12
+   * - Tile port-register skew
+     - 85.4 ps, 519 of 1,999 port registers
+     - 50 ps
+     - 12
+   * - Tile slew
+     - 0.350 ns on 22 pins at FF and 15 at SS, most of them loads of one
+       57-load net
+     - 0.32 ns
+     - 12
+   * - Tile static IR
+     - 0.70% on VDD and 0.88% on VSS at the workload
+     - 0.6%
+     - 12
+   * - Top setup
+     - -724 ps in func and bist, 1,118 of 17,442 endpoints. -775 ps on the
+       ``scan_out`` ports
+     - 0
+     - 13
+   * - Top hold
+     - -314 ps at FF in shift and capture, 2,024 endpoints. -244 ps in func
+     - 0
+     - 13
+   * - Top output hold
+     - -119 ps at FF on the egress ports
+     - 0
+     - 13
+   * - Top removal
+     - -131 ps on ``core_rst_n`` in the scan modes
+     - 0
+     - 13
+   * - Top port-register skew
+     - 252 ps, 26 of 51 port registers
+     - 50 ps
+     - 13
+   * - Top clock slew
+     - 130 ps at TT on 27 pins behind the ``lite_clk`` divider
+     - 60 ps
+     - 13
+   * - Top slew and capacitance
+     - Slew up to 5.27 ns on 3,944 pins, worst at channel buffers of long
+       nets. 63.3 fF on 4 crossbar flop outputs
+     - 0.32 ns, 46.1 fF
+     - 13
+   * - Top static IR
+     - 5.78% on VDD and 12.9% on VSS at tile 1 at the workload
+     - 1.8%
+     - 13
+   * - Static IR, levels added
+     - At 1.25 times the load, all-broadcast 4.04% on VDD and 4.60% on
+       VSS, all-BIST 4.49% on VDD and 4.13% on VSS
+     - 3%
+     - 12, 13
+   * - Flat timing across both levels
+     - Setup -711 ps in func and bist. Hold -314 ps at FF in shift and
+       capture, -310 ps in func
+     - 0
+     - 13
+   * - Memory BIST
+     - Four one-way couplings within a group-table word escape (design
+       review case C1)
+     - every fault class
+     - 13
+   * - Size
+     - 191,513 placed cells at ``QUEUE_DEPTH`` 16
+     - about 112,000
+     - 3, 8
+
+The egress output hold, the removal on ``core_rst_n`` and the port-register
+skew reach across the block's boundary. Until they are closed, the egress
+outputs can change up to 119 ps before the reference edge at FF, and the
+chip must give them that much hold margin. The port budgets of section 7
+hold only to within the port-register skew.
