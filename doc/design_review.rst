@@ -11,10 +11,12 @@ Barranca-LBS Design Review
 ==========
 
 The Barranca-LBS Design Plan was reviewed against the Barranca-LBS
-Requirements before design work began. The reviewers worked concrete cases
-through the plan and reported only faults that they could show. Findings R1
-to R9 come from the plan review. C1 and C2 were found later, while the BIST
-algorithm and the reset tree were designed, and were handled the same way.
+Requirements before design work began. Each finding is a concrete case
+worked through the plan, and only faults that could be shown are listed.
+Findings R1 to R9 come from the plan review. C1 and C2 were found later,
+while the BIST algorithm and the reset tree were designed, and C3 while the
+test-access description was written from the RTL. All were handled the
+same way.
 Severity is serious where the failing case loses cells, passes a faulty chip
 or blocks integration, and moderate where it breaks a sign-off limit.
 
@@ -144,16 +146,30 @@ following table.
        10 and as 01, and stripes without complements never write some pairs
        as 10 (bits 0 and 2 read only as 00, 11 and 01).
      - Serious
-     - Fixed for the 64-bit and 256-bit macros by adding the complement of
-       every stripe and the two solid backgrounds (34N and 42N). For the
-       32-bit group tables the fix cannot fit within 5,000 cycles, because
-       20N is the least that reads every pair both ways (Sperner bound,
-       Design Plan section 6.3). They keep 18N. Open.
+     - Fixed for state couplings on the 64-bit and 256-bit macros by adding
+       the complement of every stripe and the two solid backgrounds (34N and
+       42N). For the 32-bit group tables the fix cannot fit within 5,000
+       cycles, because 20N is the least that reads every pair both ways
+       (Sperner bound, Design Plan section 6.3). They keep 18N. A second
+       attempt let every march element change the background bit by bit
+       (``tests/march_c1``): each bit keeps a complete March C- and every
+       ordered pair is read as 10, but with couplings between words counted
+       no more than 16 such sequences exist for 32 columns, the candidate
+       loses 5,825 idempotent couplings between words that the present march
+       detects, and the full condition within a word needs 24N. The same
+       fault simulation found that the 34N and 42N lists miss some
+       idempotent couplings inside a word (560 on the 128x64 register file,
+       3,732 on the 64x256 macro), while every state coupling is detected.
+       Open.
      - BIST unit simulation with faulty models: intra-word couplings in both
        directions detected on the 64-bit and 256-bit macros, and the known
        group-table escapes listed as expected passes. Netlist simulation
        through the TAP confirms four such escapes on the group tables and
-       their detection on the other macro types.
+       their detection on the other macro types. Behavioural fault
+       simulation of every one-way coupling inside a group-table word and
+       every listed inter-word case for the present and the candidate march
+       (``tests/march_c1/fault_sim.py``), checked against the RTL engine on
+       a sample of 216 faults.
    * - C2
      - A core reset alone can put a runt pulse on the running AXI4-Lite
        clock. The synchronized reset asserts asynchronously and reaches the
@@ -167,3 +183,14 @@ following table.
      - Bench run resets: core resets alone at random phases, mid-traffic
        and in every cycle of a group access, with ``lite_clk_out`` checked at
        every ``core_clk`` edge. Bench run resets with both resets together.
+   * - C3
+     - A BIST start that reaches a tile while the tile's reset is still in
+       its pipeline, within the first few ``core_clk`` cycles after
+       ``core_rst_n`` rises, is lost there. The controller then waits for a
+       done that never comes, and the run ends only with the next core
+       reset. Found by reading the RTL, not yet shown in simulation.
+     - Moderate
+     - None in the RTL, which is frozen. The test-access description
+       requires ``core_rst_n`` high for at least 16 ``core_clk`` cycles
+       before a start.
+     - None yet. Open.
