@@ -39,7 +39,7 @@ scan:  scan-tile scan-top
 cts:   cts-tile cts-top
 route: route-tile route-top
 final: final-tile final-top
-views: views-tile
+views: views-tile views-top
 
 synth-tile:     $(BUILD)/lbs_tile/synth.v
 synth-top:      $(BUILD)/lbs_top/synth.v
@@ -75,43 +75,58 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # Synthesis and placement of the tile, then its constraints in every mode,
-# macros, supplies and floorplan targets
-CI_MODES = func shift capture bist
-CI_STEP  = $(LBS_ROOT)/flow/scripts/ci_step.sh
+# macros, supplies and floorplan targets. Every step is a target of its own,
+# so that .ci/run can start each one as soon as its inputs exist.
+CI_MODES       = func shift capture bist
+CI_LEVELS      = lbs_tile lbs_top
+CI_STEP        = $(LBS_ROOT)/flow/scripts/ci_step.sh
+CI_FLOW_CHECKS = $(addprefix ci-checks-,$(CI_MODES)) ci-floorplan ci-place-report
+
+.PHONY: ci-signoff ci-early ci-early-lbs_tile ci-early-lbs_top ci-place $(CI_FLOW_CHECKS)
 
 ci: ci-signoff ci-flow ci-early
 
-# Bench, coverage and mutants of both levels
+# Bench, coverage and mutants of both levels, one after the other. Side by
+# side their eight jobs and the flow's would load every core, and the
+# mutant proofs count a time-out as a survivor.
 ci-signoff:
 	status=0; \
-	for level in lbs_tile lbs_top; do \
+	for level in $(CI_LEVELS); do \
 	  $(CI_STEP) signoff-$$level signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/$$level.ci -j 4 || status=1; \
 	done; \
 	exit $$status
 
-# Constraints and taps of every level before routing
-ci-early: ci-flow
-	status=0; \
-	$(CI_STEP) early-lbs_tile signoff run signoff/lbs_tile.toml --early $(BUILD)/lbs_tile/place.odb \
-	  --out $(BUILD)/signoff/lbs_tile.early -j 4 || status=1; \
-	$(CI_STEP) synth-top $(MAKE) --no-print-directory synth-top || status=1; \
-	$(CI_STEP) early-lbs_top signoff run signoff/lbs_top.toml --early $(BUILD)/lbs_top/synth.v \
-	  --out $(BUILD)/signoff/lbs_top.early -j 4 || status=1; \
-	exit $$status
+# Constraints and taps of every level before routing. The top's early run
+# needs only its own synthesis.
+ci-early: ci-early-lbs_tile ci-early-lbs_top
 
-ci-flow:
+ci-early-lbs_tile: ci-place
+	$(CI_STEP) early-lbs_tile signoff run signoff/lbs_tile.toml --early $(BUILD)/lbs_tile/place.odb \
+	  --out $(BUILD)/signoff/lbs_tile.early -j 4
+
+ci-early-lbs_top:
+	$(CI_STEP) synth-top $(MAKE) --no-print-directory synth-top
+	$(CI_STEP) early-lbs_top signoff run signoff/lbs_top.toml --early $(BUILD)/lbs_top/synth.v \
+	  --out $(BUILD)/signoff/lbs_top.early -j 4
+
+ci-flow: $(CI_FLOW_CHECKS)
+
+ci-place:
 	$(CI_STEP) flow-synth-tile $(MAKE) --no-print-directory synth-tile
-	$(CI_STEP) flow-place-tile $(MAKE) --no-print-directory place-tile
-	status=0; \
-	for mode in $(CI_MODES); do \
-	  $(CI_STEP) flow-checks-tile-$$mode \
-	    $(call orfs_run,lbs_tile,flow/scripts/ci_checks.tcl,ci_checks_$$mode,SIGNOFF_MODE=$$mode) \
-	    || status=1; \
-	done; \
+	$(CI_STEP) flow-place-tile $(MAKE) --no-print-directory $(BUILD)/lbs_tile/place.odb
+
+# Each check only reads the placed database, so they run side by side
+$(addprefix ci-checks-,$(CI_MODES)): ci-checks-%: ci-place
+	$(CI_STEP) flow-checks-tile-$* \
+	  $(call orfs_run,lbs_tile,flow/scripts/ci_checks.tcl,ci_checks_$*,SIGNOFF_MODE=$*)
+
+ci-floorplan: ci-place
 	$(CI_STEP) flow-floorplan-tile \
-	  $(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan) || status=1; \
-	exit $$status
+	  $(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan)
+
+ci-place-report: ci-place
+	$(CI_STEP) flow-report-tile $(MAKE) --no-print-directory place-tile
 
 check-floorplan: $(BUILD)/lbs_tile/place.odb $(BUILD)/lbs_top/place.odb
 	$(call orfs_run,lbs_tile,flow/scripts/check_floorplan.tcl,check_floorplan)
@@ -306,9 +321,13 @@ lbs_top_EXTRA_FLOORPLAN_INPUTS = $(TILE_ABSTRACT)/lbs_tile.lef \
                                  $(TILE_ABSTRACT)/lbs_tile_fast.lib \
                                  $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt
 
-lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl
-lbs_top_EXTRA_CTS_INPUTS       = "flow/lbs_top/config.mk:Clock tree" flow/cts/top_cts_post.tcl flow/lbs_top/geometry.tcl
-lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/band_crossing.tcl flow/lbs_top/geometry.tcl
+lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl flow/place/top_resize.tcl flow/route/band_crossing.tcl \
+                                 flow/lbs_top/geometry.tcl
+lbs_top_EXTRA_CTS_INPUTS       = "flow/lbs_top/config.mk:Clock tree" flow/cts/top_cts_pre.tcl flow/scan/scan_gates.tcl \
+                                 flow/cts/top_cts_post.tcl flow/common/reset_delays.tcl flow/lbs_top/geometry.tcl
+lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/top_global_route.tcl \
+                                 flow/route/band_crossing.tcl flow/common/mode_repair.tcl flow/common/reset_delays.tcl \
+                                 flow/lbs_top/geometry.tcl
 
 # The top's chains continue into the tile's
 lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
@@ -419,3 +438,6 @@ include tests/xreset/xreset.mk
 
 # Netlist activity of the two IR loads
 include tests/activity/activity.mk
+
+# Hand-off views of the top and the integration trial
+include flow/views/views.mk

@@ -99,7 +99,7 @@ reason = "the fail flags and first failing addresses are static while done is 1,
 hold   = { scan_en = 0, "lbs_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread, and the top's chains reach the tiles' scan inputs only in the layout"
+reason = "scan flops and chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread, and the top's chains reach the tiles' scan inputs only in the layout; each top scan_out is gated by test_mode there, so it stays 0 outside the scan modes as in the RTL"
 
 [[allow]]
 what   = "latch"

@@ -78,12 +78,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Placement repair fixes setup only
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LBS_ROOT)/flow/common/setup_repair.tcl
+
+# Tile pins on channels are led to a band before design repair, which then
+# sizes and repeats the leads
+export PRE_RESIZE_TCL         = $(LBS_ROOT)/flow/place/top_resize.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Tree branches across a tile are led through a channel ahead of the
-# common post-tree steps
+# The port drives a trunk of planned buffers to the centre channel, which
+# feeds the tile pins and an H-tree of 16 leaves over both bands. The tree
+# builder builds only below the leaves, and the post-tree step balances
+# leaves and tile pins at the slow corner.
+export PRE_CTS_TCL            = $(LBS_ROOT)/flow/cts/top_cts_pre.tcl
 export POST_CTS_TCL           = $(LBS_ROOT)/flow/cts/top_cts_post.tcl
 # ----------------------------------------------------------------------------
 # Routing
@@ -98,15 +105,16 @@ export POST_CTS_TCL           = $(LBS_ROOT)/flow/cts/top_cts_post.tcl
 # tree's branches across a tile are led through the channels after the
 # tree. The global route may still go on with overflow and leave it to the
 # detailed router.
-export PRE_GLOBAL_ROUTE_TCL   = $(LBS_ROOT)/flow/route/band_crossing.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(LBS_ROOT)/flow/route/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
 
-# Repair after global routing took over a minute per 1,000 nets in
-# repair_design on the top's long wires, so the top goes to detailed
-# routing with the tree stage's repair, and its last misses are left to a
-# repair on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing runs in every mode. Run 13 went without it
+# and left 3,944 pins over the slew limit on long unbuffered nets, which
+# placement repair now sees with their leads. Hold repair in each mode keeps
+# this margin in ps for setup.
+export SKIP_INCREMENTAL_REPAIR = 0
+export LBS_MODE_SETUP_MARGIN  = 20
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

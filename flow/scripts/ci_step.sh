@@ -7,11 +7,12 @@ set -uo pipefail
 
 name=$1
 shift
+start=$SECONDS
 "$@"
 status=$?
 if [ $status -eq 0 ]; then
-  echo "CI PASS $name"
+  echo "CI PASS $name ($((SECONDS - start)) s)"
 else
-  echo "CI FAIL $name"
+  echo "CI FAIL $name ($((SECONDS - start)) s)"
 fi
 exit $status

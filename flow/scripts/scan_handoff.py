@@ -33,6 +33,7 @@ MODES = {
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
@@ -202,6 +203,24 @@ def clock_root(net, memo):
     return memo[key]
 
 
+def test_mode_gate(inst, pin):
+    """An AND gate whose other input comes from test_mode through buffers
+    passes the chain in the scan modes, where test_mode is 1"""
+    if not AND_GATE.match(inst.getMaster().getName()) or pin not in ("A", "B"):
+        return False
+    net = inst.findITerm("B" if pin == "A" else "A").getNet()
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == "test_mode" for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not BUFFER.match(drivers[0].getInst().getMaster().getName()):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 def next_scan_input(net):
     """Scan input that a net reaches through buffers and inverters, with the
     parity of the way there"""
@@ -231,6 +250,8 @@ def next_scan_input(net):
             elif (BUFFER.match(name) or INVERTER.match(name)) and pin == "A":
                 step = 1 if INVERTER.match(name) else 0
                 queue.append((inst.findITerm("Y").getNet(), parity ^ step))
+            elif test_mode_gate(inst, pin):
+                queue.append((inst.findITerm("Y").getNet(), parity))
     return found
 
 

@@ -1,0 +1,22 @@
+# ============================================================================
+# top_global_route.tcl
+# Channel leads and per-mode repair at the top's global route
+# ============================================================================
+
+source $::env(LBS_ROOT)/flow/route/band_crossing.tcl
+source $::env(LBS_ROOT)/flow/common/mode_repair.tcl
+source $::env(LBS_ROOT)/flow/common/reset_delays.tcl
+
+# The flow repairs setup and hold in the functional mode after global
+# routing. Hold is then repaired in each mode with its own constraints and
+# a setup margin, ending with the functional mode, whose constraints the
+# later stages keep.
+if { [info commands lbs_repair_timing_stock] eq "" } {
+  rename repair_timing_helper lbs_repair_timing_stock
+  proc repair_timing_helper { args } {
+    lbs_repair_timing_stock {*}$args
+    set ::env(SDC_FILE) $::env(LBS_SDC_FILE)
+    lbs_repair_hold_modes {bist shift capture func} $::env(LBS_MODE_SETUP_MARGIN) \
+      $::env(HOLD_SLACK_MARGIN) $::env(LBS_MAX_BUFFER_PERCENT)
+  }
+}
