@@ -218,6 +218,52 @@ set insertion_file [open $::env(LBS_BLOCK_INSERTION_FILE)]
 set tile_insertion [string trim [read $insertion_file]]
 close $insertion_file
 
+# Group-table SRAMs
+# The common post-tree step would hang each SRAM clock pin on a leaf
+# branch of the registers, whose registers its load then made 170 ps late
+# (trial on the run-11 placement). Each pin gets a buffer of its own on its
+# leaf's branch ahead of the leaf gate instead, padded below to 50 ps ahead
+# of the registers, as every SRAM input needs.
+global lbs_macro_clocks
+set sram_master [$db findMaster BUFx4_ASAP7_75t_L]
+set sram_nets {}
+set remaining {}
+foreach entry $lbs_macro_clocks {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if { ![string match fake* [[$inst getMaster] getName]] } {
+    lappend remaining $entry
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set branch "NULL"
+  set best 1e12
+  dict for {name leaf} [dict get $lbs_trunk leaves] {
+    foreach leaf_iterm [$leaf getITerms] {
+      if { [$leaf_iterm isOutputSignal] } {
+        set gate [$leaf_iterm getInst]
+      }
+    }
+    lassign [[$gate findITerm A] getAvgXY] -> gate_x gate_y
+    set distance [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]
+    if { $distance < $best } {
+      set best $distance
+      set branch [[$gate findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_master lbs_sram_clock_[llength $sram_nets]]
+  $buffer setLocation [expr {round($pin_x - 3 * $dbu)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block lbs_sram_clock_[llength $sram_nets]_pin]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend sram_nets $net
+}
+set lbs_macro_clocks $remaining
+
 # Leaves, to the latest leaf or to the latest tile branch plus the tile's
 # insertion delay, whichever is later
 estimate_parasitics -placement
@@ -260,6 +306,14 @@ foreach entry [dict get $lbs_trunk tiles] {
   lappend targets [lindex $entry 2] [expr {$register_arrival - $tile_insertion}]
 }
 trunk_balance tiles $targets tile_arrival
+
+set targets {}
+foreach net $sram_nets {
+  lappend targets $net [expr {$register_arrival - 50.0}]
+}
+if { [llength $targets] > 0 } {
+  trunk_balance srams $targets tile_arrival
+}
 
 set report [open $::env(REPORTS_DIR)/clock_trunk.txt w]
 puts $report [format "%-34s %6s %9s" branch sinks arrival]

@@ -3,6 +3,19 @@
 # Channel leads and per-mode repair at the top's global route
 # ============================================================================
 
+# The placement pass of the channel leads named its buffers and nets from
+# 1, and this pass, for the scan nets, does the same
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [string match lbs_channel_* [$inst getName]] } {
+    $inst rename lbs_place_[string range [$inst getName] 4 end]
+  }
+}
+foreach net [$block getNets] {
+  if { [string match lbs_channel_* [$net getName]] } {
+    $net rename lbs_place_[string range [$net getName] 4 end]
+  }
+}
 source $::env(LBS_ROOT)/flow/route/band_crossing.tcl
 source $::env(LBS_ROOT)/flow/common/mode_repair.tcl
 source $::env(LBS_ROOT)/flow/common/reset_delays.tcl

@@ -3,7 +3,8 @@
 # Clock arrival by register group and tile pin
 # ============================================================================
 
-# Run with CORNERS set to one corner. A tile pin counts with the tile
+# Run with CORNERS set to one corner. Registers are grouped by the leaf of
+# the planned tree that they hang from. A tile pin counts with the tile
 # tree's insertion delay from the view of that corner, so that it compares
 # with the top's registers.
 set corner $::env(CORNERS)
@@ -28,29 +29,45 @@ if { $stage eq "final" } {
 source $::env(LBS_ROOT)/flow/lbs_top/geometry.tcl
 
 # Groups
-# West region, then each band in eighths of its length
-set band_length [expr {$core_x1 - $band_x0}]
-proc arrival_group { x y } {
-  global band_x0 band_length north_y0 tile_y
-  if { $x < $band_x0 } {
-    return west
+# A register belongs to the branch of the planned tree above it: the leaf
+# gate or pad chain whose net its own tree hangs from, or the lite_clk tree
+proc arrival_group { net } {
+  for { set step 0 } { $step < 40 && $net ne "NULL" } { incr step } {
+    set name [$net getName]
+    if { [regexp {^(lbs_trunk_[0-9]+)_clock$} $name -> trunk] } {
+      return $trunk
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return $name
+    }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" } {
+      set input [$driver findITerm A1]
+    }
+    if { $input eq "NULL" } {
+      return [$driver getName]
+    }
+    set net [$input getNet]
   }
-  set eighth [expr {min(7, int(($x - $band_x0) / ($band_length / 8.0)))}]
-  if { $y >= $north_y0 } {
-    return north_$eighth
-  }
-  if { $y < $tile_y } {
-    return south_$eighth
-  }
-  return channel_$eighth
+  return other
 }
 
 set arrivals {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
-  set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $dbu}]
-  dict lappend arrivals [arrival_group $x $y] [get_property $pin arrival_max_rise]
+foreach clock {core_clk lite_clk} {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[$iterm getInst] getMaster] eq $tile_master } {
+      continue
+    }
+    set group [expr {$clock eq "lite_clk" ? "lite_clk" : [arrival_group [$iterm getNet]]}]
+    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+  }
 }
 
 set insertion_file [open $::env(LBS_TILE_VIEWS)/lbs_tile_${corner}_insertion.txt]
@@ -64,6 +81,10 @@ foreach inst [$block getInsts] {
 }
 
 # Report
+# The leaves and the tile pins are balanced against each other. The SRAMs
+# run 50 ps early by design, the divider is a single flop placed by its
+# phase, and lite_clk counts from its own generated source, so those are
+# listed apart.
 set means {}
 foreach group [dict keys $arrivals] {
   set values [dict get $arrivals $group]
@@ -73,11 +94,18 @@ foreach group [dict keys $arrivals] {
   }
   dict set means $group [expr {$sum / [llength $values]}]
 }
-set total 0.0
+set balanced {}
 foreach group [dict keys $means] {
+  if { [string match u_tile* $group] ||
+       ([string match lbs_trunk_* $group] && [llength [dict get $arrivals $group]] > 2) } {
+    lappend balanced $group
+  }
+}
+set total 0.0
+foreach group $balanced {
   set total [expr {$total + [dict get $means $group]}]
 }
-set overall [expr {$total / [dict size $means]}]
+set overall [expr {$total / [llength $balanced]}]
 
 set report [open $::env(LBS_ARRIVAL_REPORT) w]
 puts $report [format "Clock arrivals of core_clk at the %s corner, %s database" $corner $stage]
@@ -89,12 +117,18 @@ foreach group [lsort -dictionary [dict keys $arrivals]] {
   set values [lsort -real [dict get $arrivals $group]]
   set mean [dict get $means $group]
   set offset [expr {$mean - $overall}]
-  set worst [expr {max($worst, abs($offset))}]
-  puts $report [format "%-22s %6d %9.1f %9.1f %9.1f %+9.1f" $group [llength $values] \
-    [lindex $values 0] $mean [lindex $values end] $offset]
+  set mark " "
+  if { $group in $balanced } {
+    set worst [expr {max($worst, abs($offset))}]
+  } else {
+    set mark "*"
+  }
+  puts $report [format "%-22s %6d %9.1f %9.1f %9.1f %+9.1f %s" $group [llength $values] \
+    [lindex $values 0] $mean [lindex $values end] $offset $mark]
 }
 puts $report ""
-puts $report [format "Mean of group means %.1f ps, largest offset %.1f ps" $overall $worst]
+puts $report [format "Mean of the leaves and tile pins %.1f ps, largest offset %.1f ps" $overall $worst]
+puts $report "* not balanced with the leaves: SRAMs, the lite_clk divider and the lite_clk tree"
 close $report
-utl::info FLW 991 [format "%s: largest group offset %.1f ps from the mean %.1f ps" \
+utl::info FLW 991 [format "%s: largest leaf or tile offset %.1f ps from the mean %.1f ps" \
   $corner $worst $overall]
