@@ -283,7 +283,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 
 # Repair on the routed database with extracted parasitics, in every mode
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	$(STAMP) $$@ $$< $$($(1)_SDC) flow/eco/eco.tcl flow/scripts/load_level.tcl flow/common/supplies.tcl \
+	$(STAMP) $$@ $$< $$($(1)_SDC) flow/eco/eco.tcl flow/common/mode_repair.tcl flow/scripts/load_level.tcl flow/common/supplies.tcl \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
@@ -325,7 +325,7 @@ lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl flow/place/top_res
                                  flow/lbs_top/geometry.tcl
 lbs_top_EXTRA_CTS_INPUTS       = "flow/lbs_top/config.mk:Clock tree" flow/cts/top_cts_pre.tcl flow/scan/scan_gates.tcl \
                                  flow/cts/top_cts_post.tcl flow/common/reset_delays.tcl flow/lbs_top/geometry.tcl
-lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/top_global_route.tcl \
+lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/top_global_route.tcl flow/scan/scan_gates.tcl \
                                  flow/route/band_crossing.tcl flow/common/mode_repair.tcl flow/common/reset_delays.tcl \
                                  flow/lbs_top/geometry.tcl
 
@@ -337,8 +337,9 @@ lbs_top_EXTRA_FINAL_INPUTS     = $(BUILD)/lbs_tile/final.gds
 lbs_top_EXTRA_FINAL_SETTINGS   = flow/lbs_top/config.mk:Finishing flow/route/final_rc.tcl
 
 # Each level's final stage takes its routed database. The repair on the
-# routed database (eco-tile) is not in the main flow yet: in run 12 its
-# detailed route of the touched nets failed.
+# routed database (eco-tile) is not in the main flow: in run 18 it routed
+# clean and met hold in every mode, but the reroute of the whole tile left
+# setup at -70 ps and 41 slew misses, worse than the routed tile.
 lbs_tile_ROUTED                = route
 lbs_top_ROUTED                 = route
 

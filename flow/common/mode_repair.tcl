@@ -48,10 +48,10 @@ proc lbs_report_modes { label modes } {
 # order given, functional first, so that the scan modes find those paths
 # repaired already. The closing report shows every mode again.
 #
-# repair_timing -hold can leave an endpoint below zero (RSZ-0064). Each
-# such endpoint gets a delay cell of its own, and the mode is repaired
-# again.
-proc lbs_repair_hold_modes { modes setup_margin hold_margin buffer_percent delay_cell } {
+# repair_timing -hold can leave an endpoint below zero (RSZ-0064). Given a
+# delay cell, each such endpoint gets one of its own, and the mode is
+# repaired again.
+proc lbs_repair_hold_modes { modes setup_margin hold_margin buffer_percent {delay_cell ""} } {
   foreach mode $modes {
     lbs_read_mode $mode
     utl::info FLW 979 "Hold repair in mode $mode"
@@ -64,6 +64,10 @@ proc lbs_repair_hold_modes { modes setup_margin hold_margin buffer_percent delay
       lappend endpoints [get_property $path endpoint]
     }
     if { [llength $endpoints] == 0 } {
+      continue
+    }
+    if { $delay_cell eq "" } {
+      utl::warn FLW 977 "[llength $endpoints] hold endpoints left below zero in mode $mode"
       continue
     }
     foreach pin $endpoints {

@@ -5,6 +5,7 @@
 
 source $::env(LBS_ROOT)/flow/cts/cts_pre.tcl
 source $::env(LBS_ROOT)/flow/scan/scan_gates.tcl
+lbs_gate_scan_ports scan_out*
 source $::env(LBS_ROOT)/flow/lbs_top/geometry.tcl
 
 global lbs_trunk

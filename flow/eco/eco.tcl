@@ -4,18 +4,24 @@
 # ============================================================================
 
 source $::env(LBS_ROOT)/flow/scripts/load_level.tcl
+source $::env(LBS_ROOT)/flow/common/mode_repair.tcl
 lbs_load $::env(LBS_ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source_env_var_if_exists FASTROUTE_TCL
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set functional_mode $::env(SIGNOFF_MODE)
+set modes [list func bist shift capture]
 set reports $::env(LBS_ECO_REPORTS)
 file mkdir $reports
 
-# Extracted parasitics
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
 # The platform has one set of extraction rules, so one SPEF serves both
-# corners.
+# corners
 proc eco_extract { name } {
   global reports
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -25,26 +31,29 @@ proc eco_extract { name } {
   }
 }
 
-# Reading the SDC again keeps case analysis that the next mode leaves
-# unset, so the mode ports are freed first
-proc eco_constraints { mode } {
-  foreach port {test_mode scan_en} {
-    catch { unset_case_analysis [get_ports $port] }
+# Pins over the slew limit, from the checker's own report
+proc eco_slew_pins { file } {
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if { [string match "*VIOLATED*" $line] } {
+      if { [llength $line] != 5 || [lindex $line 4] ne "(VIOLATED)" } {
+        utl::error FLW 982 "Unread line in $file: $line"
+      }
+      lappend pins [lindex $line 0]
+    }
   }
-  set ::env(SIGNOFF_MODE) $mode
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  close $stream
+  return [lsort -unique $pins]
 }
 
 proc eco_report { label } {
-  global functional_mode
-  foreach mode [list $functional_mode shift capture] {
-    eco_constraints $mode
-    puts [format "ECO %-8s %-8s setup %8.1f ps  hold %8.1f ps" $label $mode \
-            [sta::worst_slack -max] [sta::worst_slack -min]]
-  }
-  eco_constraints $functional_mode
+  global functional_mode modes reports
+  lbs_report_modes $label $modes
+  lbs_read_mode $functional_mode
+  set pins [eco_slew_pins $reports/${label}_slew.rpt]
+  utl::info FLW 983 "$label: [llength $pins] pins over the slew limit"
   report_check_types -max_slew -max_capacitance -violators
 }
 
@@ -52,114 +61,208 @@ define_process_corner -ext_model_index 0 X
 eco_extract before
 eco_report before
 
-# Cells and connections before the repair
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set connections {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  dict set connections [$net getName] [lsort $pins]
-}
 
+# ----------------------------------------------------------------------------
 # Repair
+# ----------------------------------------------------------------------------
+
 # Margins in ps, as sign-off's slack may differ a little from the flow's
 set setup_margin 5
-set hold_margin  5
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
 
-# Slew and capacitance first, then setup in the functional mode, then hold
-# in each mode. Capture holds scan_en at 0 and shift at 1, so the scan
-# enable network and the scan inputs get their hold repair there.
 remove_fillers
 global_route -start_incremental
 
+# Buffered nets of many loads
+# Repair rates every wire that it adds without parasitics (EST-0027), so a
+# buffer whose loads break the slew limit on the extracted wires is split
+# by hand. Its twin is driven from the buffer's own input net, placed among
+# the loads farther from the buffer, and takes those loads over.
+set split_fanout 16
+set split_nets {}
+foreach name [eco_slew_pins $reports/repair_slew.rpt] {
+  set iterm [$block findITerm $name]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  set net [$iterm getNet]
+  set loads {}
+  set driver NULL
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
+    } elseif { [$other isInputSignal] } {
+      lappend loads $other
+    }
+  }
+  if { $driver eq "NULL" || [llength $loads] < $split_fanout
+       || ![get_property [get_cells [$driver getName]] is_buffer] } {
+    continue
+  }
+  dict set split_nets [$net getName] [list $driver $loads]
+}
+
+dict for {net_name entry} $split_nets {
+  lassign $entry driver loads
+  set source NULL
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      set source [$iterm getNet]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set ranked {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach item $far {
+    lassign $item distance iterm x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    disconnect_pin $net_name $pin
+    connect_pin [$source getName] $pin
+    lappend pins $pin
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($sum_x) / [llength $far] / $dbu}] \
+                     [expr {double($sum_y) / [llength $far] / $dbu}]]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
+    -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net
+  utl::info FLW 984 "Net $net_name split: [llength $far] of [llength $loads] loads moved to a twin of [$driver getName] on [$source getName]"
+}
+
+# Buffers left driving a pin over the slew limit, at a port or at the end
+# of a long wire, are swapped for a stronger buffer of their own threshold
+# voltage
+foreach name [eco_slew_pins $reports/resize_slew.rpt] {
+  set iterm [$block findITerm $name]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if { ![$other isOutputSignal] } {
+      continue
+    }
+    set driver [$other getInst]
+    set master_name [[$driver getMaster] getName]
+    if { ![regexp {^BUFx([0-9]+)f?_(.*)$} $master_name -> drive suffix] || $drive >= 6 } {
+      continue
+    }
+    set stronger [[ord::get_db] findMaster BUFx6f_$suffix]
+    if { $stronger ne "NULL" } {
+      $driver swapMaster $stronger
+      utl::info FLW 989 "[$driver getName] resized from $master_name to BUFx6f_$suffix"
+    }
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-foreach mode [list $functional_mode capture shift] {
-  eco_constraints $mode
-  repair_timing -hold -hold_margin $hold_margin \
-    -max_buffer_percent $::env(LBS_MAX_BUFFER_PERCENT) -verbose
-}
-eco_constraints $functional_mode
+
+lbs_repair_hold_modes $modes $setup_margin $hold_margin $::env(LBS_MAX_BUFFER_PERCENT) \
+  BUFx2_ASAP7_75t_R
+lbs_read_mode $functional_mode
 
 # Only new and resized cells move in legalization
-set moved {}
+set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $placed $name] && [dict get $placed $name] eq
        [list [[$inst getMaster] getName] [$inst getLocation]] } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
-      lappend moved $inst
+      lappend fixed $inst
     }
   }
 }
 detailed_placement
-foreach inst $moved {
+foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Wires of every net whose pins changed or moved are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  set pins {}
-  set touched 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    lappend pins $name/[[$iterm getMTerm] getName]
-    if { ![dict exists $placed $name] || [dict get $placed $name] ne
-         [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      set touched 1
-    }
-  }
-  set name [$net getName]
-  if { ![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins] } {
-    set touched 1
-  }
-  if { $touched && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 set added 0
+set changed 0
 foreach inst [$block getInsts] {
-  if { ![dict exists $placed [$inst getName]] } {
+  set name [$inst getName]
+  if { ![dict exists $placed $name] } {
     incr added
+  } elseif { [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    incr changed
   }
 }
-utl::info FLW 980 "$added cells added, $rerouted nets to route again"
+utl::info FLW 980 "$added cells added, $changed resized or moved"
 
 global_route -end_incremental
 
-# The routed database keeps every net's guides, and the detailed router
-# routes each net that has them: 1.3 million violations in its first pass
-# when all were kept (run 12). Only the touched nets keep theirs here, but
-# the router then read the other nets' wires as 2.1 million violations and
-# stopped on a segmentation fault (run 12), so this stage is not in the
-# main flow.
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Every net keeps its guides in the database, and the router routes each
+# net that has them. A wire left in place then stands in the way of its
+# own new route, which gave 1.3 to 2.1 million violations in run 12, so
+# every signal wire is destroyed and the whole tile is routed again from
+# the guides.
+set unguided {}
 foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    $net clearGuides
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
   }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+       && [llength [$net getGuides]] == 0 } {
+    lappend unguided [$net getName]
+  }
+}
+if { [llength $unguided] > 0 } {
+  utl::error FLW 981 "[llength $unguided] nets have no guides, such as [lrange $unguided 0 4]"
 }
 
-# Detailed route of the touched nets
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
-foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed
-                         VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if { [env_var_exists_and_non_empty $variable] } {
-    lappend route_args $flag $::env($variable)
-  }
-}
+set route_args [list -output_drc $reports/drc.rpt]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+
+set start [clock seconds]
 detailed_route {*}$route_args
+set minutes [expr {([clock seconds] - $start) / 60}]
+set violations [drt::detailed_route_num_drvs]
+utl::info FLW 985 "Detailed route: $violations violations after $minutes minutes"
+set stream [open $reports/drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if { $violations != 0 || $markers != 0 } {
+  utl::error FLW 986 "$violations routing violations left, $markers in $reports/drc.rpt"
+}
 if { ![design_is_routed] } {
-  utl::error FLW 981 "nets left unrouted after the ECO route"
+  utl::error FLW 987 "Nets left unrouted after the ECO route"
+}
+
+# Antenna diodes would need a second route of the whole tile, so the
+# check only reports here
+set antenna_nets [check_antennas -report_file $reports/antennas.rpt]
+if { $antenna_nets > 0 } {
+  utl::warn FLW 988 "$antenna_nets nets break the antenna rules, see $reports/antennas.rpt"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -16,9 +16,25 @@ foreach net [$block getNets] {
     $net rename lbs_place_[string range [$net getName] 4 end]
   }
 }
+source $::env(LBS_ROOT)/flow/scan/scan_gates.tcl
+lbs_gate_scan_ports scan_in*
 source $::env(LBS_ROOT)/flow/route/band_crossing.tcl
 source $::env(LBS_ROOT)/flow/common/mode_repair.tcl
 source $::env(LBS_ROOT)/flow/common/reset_delays.tcl
+
+# Design repair on global-route parasitics took about a minute per 1,000
+# nets, evenly over all 45,000 nets rather than on a few long ones (run
+# 17), where on placement parasitics it takes under a minute. The leads
+# and long nets were buffered at placement, so design repair here reads
+# placement parasitics, and timing repair keeps the global route's.
+if { [info commands lbs_repair_design_stock] eq "" } {
+  rename repair_design_helper lbs_repair_design_stock
+  proc repair_design_helper { } {
+    estimate_parasitics -placement
+    lbs_repair_design_stock
+    estimate_parasitics -global_routing
+  }
+}
 
 # The flow repairs setup and hold in the functional mode after global
 # routing. Hold is then repaired in each mode with its own constraints and

@@ -59,15 +59,21 @@ proc arrival_group { net } {
 }
 
 set arrivals {}
-foreach clock {core_clk lite_clk} {
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { [[$iterm getInst] getMaster] eq $tile_master } {
-      continue
-    }
-    set group [expr {$clock eq "lite_clk" ? "lite_clk" : [arrival_group [$iterm getNet]]}]
-    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+set lite_pins {}
+foreach pin [all_registers -clock lite_clk -edge_triggered -clock_pins] {
+  dict set lite_pins [get_full_name $pin] 1
+}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [[$iterm getInst] getMaster] eq $tile_master } {
+    continue
   }
+  if { [dict exists $lite_pins [get_full_name $pin]] } {
+    set group lite_clk
+  } else {
+    set group [arrival_group [$iterm getNet]]
+  }
+  dict lappend arrivals $group [get_property $pin arrival_max_rise]
 }
 
 set insertion_file [open $::env(LBS_TILE_VIEWS)/lbs_tile_${corner}_insertion.txt]
