@@ -56,10 +56,11 @@ bands carry all east-west nets.
 ---------------
 
 The signal pins are listed by edge in the following table, read from the
-routed database of run 13. North and south pins are 0.024 um by 0.096 um on
-M5, west pins 0.096 um by 0.024 um on M4, and all pins touch the die edge.
-Each ingress pin stands straight above the same pin of its tile and each
-egress pin straight below it. The exact position of each pin is in the LEF
+routed database of run 13 and unchanged in the floorplan of run 19. North
+and south pins are 0.024 um by 0.096 um on M5, west pins 0.096 um by
+0.024 um on M4, and all pins touch the die edge. Each ingress pin stands
+straight above the same pin of its tile and each egress pin straight below
+it. The exact position of each pin is in the LEF
 view.
 
 =====  =====  ==============================================  ====  ========================
@@ -89,29 +90,32 @@ East          None                                            0
 3.2 Supply pins and bumps
 -------------------------
 
-The block has one supply domain with the nets ``VDD`` and ``VSS``. In the
-routed database of run 13 its supply pins are the M9 straps, 51 for each
-net, 1.6 um wide and running the full core height from y = 1.071 um to
-y = 215.739 um. The ``VSS`` straps are
-centred at x = 6.08 + 25k um and the ``VDD`` straps at x = 8.08 + 25k um,
-for k = 0 to 50.
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Its
+supply pins are the M9 straps, 254 for each net, 1.6 um wide at 5 um pitch
+and running the full core height from y = 1.071 um to y = 215.739 um. The
+``VSS`` straps are centred at x = 6.524 + 5k um and the ``VDD`` straps at
+x = 8.524 + 5k um, for k = 0 to 253. These figures were read from the
+floorplan of run 19.
 
-The grid is fed by a bump array at 50 um pitch, 25 columns by 4 rows, with
-``VDD`` and ``VSS`` alternating in a checkerboard. Each bump lands on the
-nearest M9 strap of its net, at the points in the following table. The IR
-drop results of the block were computed with the supply entering at these
-100 points (``signoff/lbs_top_power.toml``, written from the power grid by
-``flow/scripts/bump_sources.tcl``), and the chip's bump array must match
+The grid is fed by a bump array at 50 um pitch, centred on the die, with 25
+columns at x = 37.524 + 50c um and 4 rows at y = 33.405 + 50r um. ``VDD``
+and ``VSS`` alternate in a checkerboard, with ``VDD`` where c + r is even.
+The M8 and M9 straps repeat every 5 um, and a pair stands astride each bump
+row and column, so that every bump lands 1.0 um from a crossing of its own
+net's M8 and M9 straps. The top's IR check feeds the supply into the M9
+strap of the bump's net beside each bump, at the points in the following
+table (``signoff/lbs_top_power.toml``, written from the floorplan of run 19
+by ``flow/scripts/bump_sources.tcl``). The chip's bump array must match
 them.
 
-===  =========================  ==================  =====
-Net  x (um)                     y (um)              Bumps
-===  =========================  ==================  =====
-VDD  33.08 + 100j, j = 0 to 12  33.405 and 133.405  26
-VDD  83.08 + 100j, j = 0 to 11  83.405 and 183.405  24
-VSS  31.08 + 100j, j = 0 to 12  83.405 and 183.405  26
-VSS  81.08 + 100j, j = 0 to 11  33.405 and 133.405  24
-===  =========================  ==================  =====
+===  ==========================  ==================  =====
+Net  x (um)                      y (um)              Bumps
+===  ==========================  ==================  =====
+VDD  38.524 + 100j, j = 0 to 12  33.405 and 133.405  26
+VDD  88.524 + 100j, j = 0 to 11  83.405 and 183.405  24
+VSS  36.524 + 100j, j = 0 to 12  83.405 and 183.405  26
+VSS  86.524 + 100j, j = 0 to 11  33.405 and 133.405  24
+===  ==========================  ==================  =====
 
 The nominal supply is 0.70 V. The static IR limit of the Barranca-LBS
 Requirements is 3% per rail at 1.25 times the higher of the all-broadcast
@@ -125,21 +129,23 @@ The block uses all metal layers over its whole outline, and no layer is free
 for the chip's routing across it. Signals route on M2 to M7 (the tiles on M1
 to M6 inside their outlines), and M8 and M9 carry only the power grid. The
 LEF view obstructs M1 to M9 over the die and leaves V9 and Pad to the bumps.
-The use of each layer in run 13 is listed in the following table.
+The use of each layer is listed in the following table, with the signals of
+run 13 and the power grid of run 19.
 
-=====  ==========  ========================================================
+=====  ==========  ========================================================================
 Layer  Direction   Use over the block
-=====  ==========  ========================================================
+=====  ==========  ========================================================================
 M1     vertical    Cell pins, supply rails, tile signals
 M2     horizontal  Supply rails at 0.54 um pitch, signals
 M3     vertical    Signals
 M4     horizontal  Signals, SRAM supply rails, west pins
 M5     vertical    Signals, straps at 5.4 um pitch, north and south pins
 M6     horizontal  Signals, straps at 5.4 um pitch (the tiles' supply pins)
-M7     vertical    Top signals, straps at 10.8 um pitch
-M8     horizontal  Straps of 1.6 um at 25 um pitch per net
-M9     vertical    Straps of 1.6 um at 25 um pitch per net, the supply pins
-=====  ==========  ========================================================
+M7     vertical    Top signals and straps at 10.8 um pitch over the bands, channels and
+                   west region, straps only at 2.7 um pitch over the tiles
+M8     horizontal  Straps of 1.6 um at 5 um pitch per net
+M9     vertical    Straps of 1.6 um at 5 um pitch per net, the supply pins
+=====  ==========  ========================================================================
 
 5 Clocks
 ========
@@ -160,21 +166,40 @@ Clock             Direction  func and bist  shift and capture  Edges used
 
 ``core_clk`` is provided by the chip at 1.0 GHz in the functional and BIST
 modes and by the tester at up to 100 MHz in the scan modes. The block uses
-only its rising edge. The tree inside the block is long. At SS the top's
-registers see ``core_clk`` 1,250 to 1,690 ps after the pin, and the tile
-clock pins 847 ps (tile 0) to 1,156 ps (tile 3) after it, measured at the
-tree stage of run 13. The port budgets of section 7 count from the mean
-arrival at the block's registers, and the chip must therefore clock the
-logic beside the ports with a matching delay. The Liberty views carry the
-tree in their arcs, and the chip clocks them at the pin.
+only its rising edge. Inside the block a trunk of buffers leads it from the
+pin to the centre channel, and an H-tree spreads it from there to 16 leaves
+over the two bands. The branch to each tile is padded so that the tile's
+registers see the clock with those of the top. The insertion delay from the
+pin is listed in the following table, measured at the tree stage of run 19
+with placement parasitics. A tile's registers are counted at its clock pin
+plus the tile's own insertion (384.1 ps at SS and 262.3 ps at FF).
+
+======  ========================  ====================  ====================
+Corner  Mean of leaves and tiles  Leaves from the mean  Tiles from the mean
+======  ========================  ====================  ====================
+SS      1,192.5 ps                -14.1 to +9.0 ps      -10.1 to +12.8 ps
+FF      819.3 ps                  -9.6 to +20.8 ps      -16.6 to +17.3 ps
+======  ========================  ====================  ====================
+
+The routed tree of run 19 had not been timed when these figures were taken.
+The port budgets of section 7 count from the mean arrival at the block's
+registers, about 1,190 ps at SS and 820 ps at FF, and the chip must
+therefore clock the logic beside the ports with a matching delay. The
+Liberty views carry the tree in their arcs, and the chip clocks them at the
+pin.
 
 ``lite_clk_out`` is made by the block. It is ``core_clk`` divided by 2 from
 rising edges, and its duty cycle does not depend on that of ``core_clk``. It
 is held at 0 while the core is in reset and starts with a rising edge five
 ``core_clk`` cycles after ``core_rst_n`` rises, or six, depending on the
 phase of the release. While ``test_mode`` is 1 it is ``core_clk`` itself.
-The chip's AXI4-Lite master must be clocked from this pin, and the master's
-clock delay from the pin counts against its share of the AXI4-Lite budgets.
+The pin's buffer is placed on the branch of the ``lite_clk`` tree that
+brings the pin to the arrival of the block's ``lite_clk`` registers. At the
+tree stage of run 19 at SS the pin sees the clock 1,124.3 ps after
+``core_clk`` and the registers 1,127.4 ps, so the AXI4-Lite budgets, which
+count from the pin, apply at the registers to within 3 ps. The chip's
+AXI4-Lite master must be clocked from this pin, and the master's clock
+delay from the pin counts against its share of the AXI4-Lite budgets.
 
 ``tck`` is provided at up to 50 MHz, asynchronous to ``core_clk``. ``tdo``
 is launched on its falling edge, and the TAP budgets assume the 50% duty
@@ -209,7 +234,9 @@ At power-up the resets are applied in the following order.
    other two resets is free.
 
 A BIST start must come no earlier than 16 ``core_clk`` cycles after
-``core_rst_n`` rises, as given in the Test Access Integration document. In
+``core_rst_n`` rises, as given in the Test Access Integration document,
+because an earlier start can be lost in the tiles (case C3 of the
+Barranca-LBS Design Review). In
 the scan modes ``test_mode`` is 1, each synchronizer passes its pin
 straight through, and the tester drives the resets like any other input.
 
@@ -233,18 +260,22 @@ Ports                                                  Direction  Clock         
 ``egr<i>_tdata``, ``_tuser``, ``_tlast``, ``_tvalid``  output     ``core_clk``      380            4,000      0
 ``s_axil_*`` inputs                                    input      ``lite_clk_out``  900            4,000      0
 ``s_axil_*`` outputs                                   output     ``lite_clk_out``  900            4,000      0
-``scan_in``, ``scan_en``, ``test_mode``                input      ``core_clk``      400            4,000      0
-``scan_out``                                           output     ``core_clk``      400            4,000      0
+``scan_en``, ``test_mode``                             input      ``core_clk``      held at 0      4,000      0
+``scan_in``                                            input      ``core_clk``      not timed      4,000      0
+``scan_out``                                           output     ``core_clk``      not timed      4,000      0
 ``tms``, ``tdi``                                       input      ``tck``           8,000          8,000      0
 ``tdo``                                                output     ``tck``           8,000          8,000      0
 ``core_rst_n``, ``lite_rst_n``, ``trst_n``             input      ``core_clk``      see text       4,000      0
 =====================================================  =========  ================  =============  =========  =======
 
 In the functional and BIST modes ``test_mode`` and ``scan_en`` are held at
-0, so only ``scan_in`` and ``scan_out`` are timed against their budget. In
-these modes each reset pin is bounded instead to 1,000 ps from the pin to
-its synchronizer, with no hold check. In the scan modes the resets are timed
-as inputs on ``core_clk``. The constraints drive each input with a
+0, and each reset pin is bounded instead to 1,000 ps from the pin to its
+synchronizer, with no hold check. Every ``scan_in`` and ``scan_out`` pin is
+gated by ``test_mode`` with an AND gate placed beside it, in the top from
+run 19 on. In these two modes ``scan_out`` therefore holds 0 and no path
+starts at ``scan_in``, so the scan ports are timed only in shift and capture
+and need no budget at 1.0 GHz. In the scan modes the resets are timed as
+inputs on ``core_clk``. The constraints drive each input with a
 ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF.
 
 8 Test and BIST control
@@ -253,74 +284,111 @@ as inputs on ``core_clk``. The constraints drive each input with a
 ``test_mode`` is a static pin. It is 0 in functional use and in BIST, and 1
 in scan shift and capture, where it passes ``core_clk`` to all scan flops
 and each reset pin straight through its synchronizer. ``scan_en`` selects
-shift. ``scan_in[47:0]`` and ``scan_out[47:0]`` are the 48 chains. The TAP
-pins start the memory BIST and read its results. The chip must hold
-``test_mode`` and ``scan_en`` at 0 outside test, and keep the TAP in
-Test-Logic-Reset when it is not used, with ``trst_n`` low or ``tms`` high.
+shift. ``scan_in[47:0]`` and ``scan_out[47:0]`` are the 48 chains, which
+they reach only while ``test_mode`` is 1. The TAP pins start the memory
+BIST and read its results. The chip must hold ``test_mode`` and ``scan_en``
+at 0 outside test, and keep the TAP in Test-Logic-Reset when it is not
+used, with ``trst_n`` low or ``tms`` high.
 Pin states, chain files, instructions, register layouts and the BIST
 sequence are given in the Barranca-LBS Test Access Integration document.
 
 9 Views
 =======
 
-The block is handed over as the views in the following table. Each view is
-written from the routed databases of the two levels, and the timing views
-hold one corner or one mode each. The tile's views were written from the
-routed tile of run 12. The top's views had not been written when run 13 was
-recorded.
+The block is handed over as the views in the following table. They are
+written by ``make views`` from the routed databases of the two levels (run
+12 for the tile, run 19 for the top), the top's to ``build/lbs_top/views``
+and the tile's to ``build/lbs_tile/views``. The manifest
+``build/lbs_top/views/manifest.txt`` lists every view of both levels with
+its corner, mode, size and SHA-256 digest. The timing views hold one corner
+or one mode each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 14 16
+   :widths: 30 54 16
 
    * - File
      - Content and use
      - Corner or mode
-     - SRAM timing
    * - ``lbs_top.gds``
      - Layout of the block with the routed tiles merged. The SRAM and
        register-file cells are empty, because the kit gives these macros as
        abstract views only. The chip's stream-out must supply them under
        the same cell names.
      - none
-     - not used
    * - ``lbs_top.lef``
-     - Abstract of class BLOCK with the outline, the signal pins, the M9
-       supply straps and obstructions on M1 to M9. It is read after the
-       kit's technology LEF.
+     - Abstract of class BLOCK with the outline, the 1,821 signal pins, the
+       M9 straps as the ``VDD`` and ``VSS`` pins and obstructions on M1 to
+       M9 over the die. It is read after the kit's technology LEF.
      - none
-     - not used
    * - ``lbs_top_slow.lib``, ``lbs_top_typical.lib``, ``lbs_top_fast.lib``
-     - Timing models of the block in the functional mode, one per corner,
-       with the clock tree in their arcs and the tiles timed from their
-       routed views. The matching port constraints are in
-       ``lbs_top_<corner>_ports.sdc``, with the corner's clock arrival
-       folded into each budget.
-     - one corner each
-     - no port arc passes through a macro
+     - Timing models of the block, each written in a session of its own,
+       with the clock tree and the routed parasitics in their arcs and the
+       tiles timed from their routed views. Each is read with the port
+       constraints of its corner.
+     - one corner each, functional mode
+   * - ``lbs_top_slow_ports.sdc``, ``lbs_top_typical_ports.sdc``,
+       ``lbs_top_fast_ports.sdc``
+     - Clocks and port budgets for use with the Liberty view of the same
+       corner. A budget that counts from the registers' clock arrival has
+       that corner's arrival folded in. Commands that name objects inside
+       the block are left out.
+     - one corner each, functional mode
    * - ``lbs_top.v``, ``lbs_tile.v``
      - Routed netlists. ``lbs_top.v`` instantiates ``lbs_tile`` four times
        (``u_tile0`` to ``u_tile3``) and the kit's SRAM macros by name. Both
        are read for gate-level simulation and flat timing.
      - none
-     - not used
    * - ``lbs_top.spef``, ``lbs_tile.spef``
      - Parasitics of each level. The kit has one set of extraction rules,
        so each file serves all corners. ``lbs_tile.spef`` is read once
        under each tile instance path.
      - all corners
-     - not used
    * - ``lbs_top_func.sdc``, ``lbs_top_shift.sdc``, ``lbs_top_capture.sdc``,
        ``lbs_top_bist.sdc``
-     - Constraints of each mode for flat timing with the netlists and the
-       parasitics, written from the routed tree with propagated clocks.
+     - Constraints of each mode for flat timing, written from the routed
+       tree with propagated clocks. They name pins inside the block, so
+       they are read with the netlists and the SPEF, never with the Liberty
+       views.
      - one mode each
-     - estimate at slow and fast
-   * - ``lbs_top_scan.json``, ``lbs_top_scan.txt``
-     - Scan chain definition of the block, tile segments included, for the
-       tester's pattern tools.
-     - none
-     - not used
+   * - ``scan_handoff.json``, ``scan_handoff.txt``
+     - Scan chain definition of the block, tile chains included cell by
+       cell, for the tester's pattern tools. It is traced from the routed
+       databases by ``make scan-handoff`` and written beside the top's
+       routed database in ``build/lbs_top``, not among the views, and it
+       is described in the Test Access Integration document, section 2.2.
+     - shift and capture
+
+The tile's own views (its LEF, Liberty and insertion delay per corner,
+constraints per mode, GDS and chain list) are also in the manifest. The
+top's Liberty sessions read the tile's Liberty views, and the chip needs
+only ``lbs_tile.v`` and ``lbs_tile.spef`` of them.
+
+The Liberty views have the following limits, which the integration trial
+on the views of run 13 showed.
+
+* They have no arcs for the 109 ports of the ``lite_clk`` domain (the
+  AXI4-Lite ports, ``lite_rst_n``, ``scan_in[0]`` and ``lite_clk_out``).
+  The budgets of these ports count from ``lite_clk_out``, a generated clock
+  on an output port, which ``write_timing_model`` does not relate to
+  ``core_clk``. The port constraints leave these budgets out too, so the
+  AXI4-Lite interface must be timed flat with the netlists, the SPEF and
+  ``lbs_top_func.sdc``.
+* They leave out the on-chip-variation derates of the constraints, and at
+  SS they read about 100 ps optimistic. The chip must allow that margin at
+  the block's ports or time them flat.
+* ``VDD`` and ``VSS`` appear in them as pins without timing.
+* They hold the functional mode only. The BIST and scan modes are timed
+  flat with their mode constraints.
+
+The trial (``make integration``) places ``lbs_top`` in a chip from the LEF
+and the Liberty alone and times it at SS and FF with the port constraints.
+It also compares the pins of the LEF, the Liberty and the netlist of each
+level, and fails on a copy of a view without one pin. It checks the GDS
+outlines of the top and the tiles against their LEF and runs the netlist
+BIST through the TAP on the handed-off netlists. On the views of run 13, 6
+of its 8 parts passed. Timing at SS and at FF failed on the 109 ports
+without arcs.
 
 The corners are listed in the following table. The kit's SRAM and
 register-file macros have one view, at TT, 0.70 V and 25 C. The constraints
@@ -341,7 +409,8 @@ fast     FF            0.77 V   0 C
 10 Open items
 =============
 
-Neither level is signed off. The open items are listed in the following
+Neither level is signed off, and the views of section 9 are handed over
+with the items below still open. The open items are listed in the following
 table with the figures of the sign-off runs of the run records (run 12 for
 the tile, run 13 for the top), at SS unless the table says otherwise.
 Limits are the specification's.

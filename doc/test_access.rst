@@ -41,6 +41,11 @@ Pin               Shift        Capture      Note
 ``core_clk``      tester       tester
 ================  ===========  ===========  ==========================================
 
+Every ``scan_in`` and ``scan_out`` pin of the top is gated by ``test_mode``
+with an AND gate beside the pin. ``test_mode`` must therefore be 1 for
+``scan_in`` to reach its chain and for ``scan_out`` to show the chain's
+last flop. While ``test_mode`` is 0, ``scan_out`` reads 0.
+
 There are 48 chains. Chain ``i`` runs from ``scan_in[i]`` through a segment of
 the top's flops and a lockup latch into chain ``i mod 12`` of tile
 ``i / 12`` (rounded down), and leaves on ``scan_out[i]``. A second lockup
@@ -52,38 +57,86 @@ given by its ``inversion`` field.
 The synchronizer stages, the reset synchronizers, the ``lite_clk`` divider
 and the TAP are not scanned.
 
-2.2 Chain definition files
---------------------------
+2.2 Scan hand-off file
+----------------------
 
-The flow writes one chain definition file for each level, as JSON, beside
-the routed database (``build/lbs_tile/final_chains.json`` and
-``build/lbs_top/final_chains.json``), and the tile's goes with its hand-off
-views as ``lbs_tile_chains.json``. The chains are stitched in placement
-order and then reordered by clock-tree leaf after the tree, within the same
-flops, ports and lockup latches. Each element names the cell of its flop in
-the routed database, since repair resizes some scan flops after the tree.
-Its keys are listed in the following table.
+The chains of each level are given by its scan hand-off file, which
+``flow/scripts/scan_handoff.py`` traces from the routed database and writes
+beside it (``make scan-handoff``). The file comes in two forms with the same
+content, ``scan_handoff.json`` for the pattern tools and ``scan_handoff.txt``
+for reading. The top's file (``build/lbs_top/scan_handoff.json``) traces the
+tile's routed database too and lists each tile chain cell by cell under its
+tile instance, so it alone defines all 48 chains from ``scan_in`` to
+``scan_out``. The tile's file (``build/lbs_tile/scan_handoff.json``) gives
+the tile's 12 chains alone. The trace passes through buffers, inverters and
+the ``test_mode`` gates of section 2.1, and it fails on a chain that forks,
+ends inside the block or leaves on the wrong ``scan_out``. The chain check
+(``make scan-check``) holds each file to the chains that it traces itself,
+and the shift simulation (``make scan-sim``) shifts every chain of the
+routed netlists as the file gives it.
 
-=================  =====================================================
-Key                Content
-=================  =====================================================
-``generator``      The flow scripts that wrote the file
-``format``         ``scan chain definition 1``
-``design``         ``lbs_tile`` or ``lbs_top``
-``shift``          Shift clock, scan enable and its value, and constants
-``chain_count``    12 for the tile, 48 for the top
-``chains``         One entry for each chain: ``name``, ``scan_in``,
-                   ``scan_out``, ``length`` (flops), ``inversion``,
-                   ``lockups`` and the ordered ``elements``
-=================  =====================================================
+The chains are stitched in placement order and then reordered by clock-tree
+leaf after the tree, within the same flops, ports and lockup latches. Each
+cell is named as it stands in the routed database, since repair resizes
+some scan flops after the tree. The top-level keys of the JSON file are
+listed in the following table.
 
-Each element names its instance, its cell, the pin through which the chain
-enters it and its clock. A lockup latch is an element of kind ``lockup``.
-At the top, the element that joins a tile chain names the tile instance and
-its ``scan_in`` pin, and the tile's file gives the rest of that chain.
+================  ==============================================================
+Key               Content
+================  ==============================================================
+``generated``     The script and the databases and constraints it read
+``generator``     ``flow/scripts/scan_handoff.py``
+``format``        ``scan hand-off 1``
+``design``        ``lbs_tile`` or ``lbs_top``
+``databases``     The routed databases that were traced
+``names``         The naming rule given below
+``shift_clock``   Shift clock port, its clock and period (10,000 ps)
+``modes``         For shift and capture, the pins that the tester holds and the
+                  case values of the constraints
+``clocks``        The clocks of the constraints in shift mode
+``chain_count``   12 for the tile, 48 for the top
+``chains``        One entry for each chain, with the keys of the next table
+================  ==============================================================
 
-The chain lengths are listed in the following table (tile from run 9 and
-top from run 11 of the run records).
+The keys of each chain are listed in the following table.
+
+==================  ==============================================================
+Key                 Content
+==================  ==============================================================
+``name``            ``chain0`` to ``chain47``
+``scan_in``         Input port, for example ``scan_in[0]``
+``scan_out``        Output port
+``length``          Flops in the chain, lockup latches not counted
+``inversion``       1 if ``scan_out`` carries the complement of the bit shifted in
+``lockups``         Number of lockup latches
+``segments``        Runs of flops on one clock branch: ``partition`` (``lbs_top``
+                    or the tile instance), ``root`` and ``clock``, the
+                    positions ``first`` and ``last``, and the clock ``leaves``
+``lockup_latches``  Instance, cell, ``after_position``, clock net and location
+``cells``           Every flop and lockup latch in shift order
+==================  ==============================================================
+
+Each entry of ``cells`` gives the ``position`` (1 for the flop nearest
+``scan_in``, and a lockup latch takes the position of the flop before it),
+the ``kind`` (``flop`` or ``lockup``), the ``instance`` and its ``cell``,
+the scan input ``in_pin`` (``SI`` for a flop) and output ``out_pin``
+(``QN`` for a flop), the ``inversion`` of ``out_pin`` against the bit
+shifted in at ``scan_in``, the ``clock_net`` and the ``location`` of the
+cell's centre in um, in the level's own coordinates. The text form holds
+the same protocol, a table of the chains, a table of the lockup latches and
+one table of cells for each chain.
+
+Names follow DEF. At the top, a ``/`` separates the tile instance from its
+cell, as in
+``u_tile0/u_intermediate.queue\[1\].u_queue.head_index\[1\]$_DFFE_PP_``. A
+``/``, ``[`` or ``]`` inside a flat name is escaped with a backslash, as
+in ``u_clock_reset.column_tree\[0\].u_root\/q$_DFF_P_``, whose ``\/`` is
+part of one instance name and no hierarchy. In the routed netlists that
+name is one escaped identifier without these backslashes
+(``\u_clock_reset.column_tree[0].u_root/q$_DFF_P_``).
+
+The chain lengths are listed in the following table, read from the
+hand-off files of the routed tile of run 12 and the routed top of run 13.
 
 =====================  ==============  ==============  ===========
 Level                  Chains          Flops a chain   Lockups
@@ -294,7 +347,8 @@ cycles, and a status read after a start therefore never sees the old done.
 A BIST run needs ``core_clk`` at 1.0 GHz, ``test_mode`` and ``scan_en`` at
 0, and ``core_rst_n`` high for at least 16 ``core_clk`` cycles before the
 start. A start that reaches the tiles while their reset is still in its
-pipeline is lost there, and the run then ends only with the next core reset.
+pipeline is lost there, and the run then ends only with the next core reset
+(case C3 of the Barranca-LBS Design Review, open).
 The scans of a run are listed in the following table, each one from
 Run-Test/Idle back to Run-Test/Idle.
 
@@ -405,8 +459,10 @@ Any two columns of a word differ in ``CB`` or in some stripe. Each pair of
 bits in each macro is therefore read with opposite values, and shorts within
 a word are detected. With the complements and the solid backgrounds, each
 pair in a 64-bit or 256-bit word is also read as 00, 01, 10 and 11, so
-one-way couplings within a word are detected in both directions on the cell
-buffers, the reorder buffers and the residue tables.
+one-way state couplings within a word are detected in both directions on the
+cell buffers, the reorder buffers and the residue tables. Some idempotent
+couplings within a word still escape on these macros, as case C1 of the
+Barranca-LBS Design Review records.
 
 The group tables keep the 18N list without complements and solid
 backgrounds, because reading all pairs of a 32-bit word in both orders, with

@@ -110,3 +110,22 @@ own-flat:
 	$(foreach mode,$(OWN_FLAT_MODES),$(foreach corner,$(OWN_FLAT_CORNERS), \
 	  $(call own_flat,$(mode),$(corner)) || status=1; )) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# IR maps
+# ----------------------------------------------------------------------------
+
+IR_MAP_SOURCE          ?= $(BUILD)/signoff
+IR_MAP_OUTPUT          ?= $(LBS_ROOT)/runs/pictures
+IR_MAP_LEVELS          ?= lbs_tile lbs_top
+IR_MAP_WIDTH_lbs_tile  ?= 600
+IR_MAP_WIDTH_lbs_top   ?= 800
+
+.PHONY: ir-maps
+
+# Drop of each rail from the last sign-off run of each level
+ir-maps:
+	mkdir -p $(IR_MAP_OUTPUT)
+	$(foreach level,$(IR_MAP_LEVELS),$(foreach net,VDD VSS, \
+	  python3 $(LBS_ROOT)/flow/scripts/ir_map.py --net $(net) --width $(IR_MAP_WIDTH_$(level)) \
+	    $(IR_MAP_SOURCE)/$(level)/ir/$(net).voltage.csv $(IR_MAP_OUTPUT)/ir_$(level)_$(net).png && )) true
