@@ -533,38 +533,53 @@ channel that holds the collar muxes and hold buffers. The row is 279 um long.
 ---------
 
 East-west nets can run only in the bands, on the horizontal layers M2, M4
-and M6, because tiles route M1 to M6 and M7 is vertical. Each crossbar
-source drives its link along the band to every destination, so every cut
-between two tiles carries four links per crossbar: 292 wires for crossbar A
-(256 data, valid, last and 34 sideband) and 270 for crossbar B (12
-sideband). The flag broadcast (5 bits from each of four intermediates) and
-the credit return (4 bits from each egress) also cross every cut whole. The
-nets between the west region and a tile cross every cut west of that tile,
-28 per tile in the north band (lookup request and response, ``tile_rst`` and
-``slot_sync``) and 93 per tile in the south band (BIST control, done, fail
-flags and all 56 address bits, 24 scan ends and three counter pulses), with
-``scan_en`` and ``test_mode`` once.
+and M6, because tiles route M1 to M6 and M7 is vertical. A crossbar link is
+292 wires for crossbar A (256 data, valid, last and 34 sideband) and 270 for
+crossbar B (12 sideband). The stages and selects of both crossbars are
+placed in the middle of the strip, mostly between 400 and 1,000 um from the
+west edge, so each tile's source and destination links run to the centre.
+The cuts between tiles 0 and 1 and between tiles 2 and 3 therefore carry two
+links per crossbar, and the centre cut four. The flag broadcast (5 bits from
+each of four intermediates) and the credit return (4 bits from each egress)
+cross every cut whole. The nets between the west region and a tile cross
+every cut west of that tile, 28 per tile in the north band (lookup request
+and response, ``tile_rst`` and ``slot_sync``) and 93 per tile in the south
+band (BIST control, done, fail flags and all 56 address bits, 24 scan ends
+and three counter pulses), with ``scan_en`` and ``test_mode`` once.
 
-The net counts per cut are listed in the following table. The cut between
-tiles 0 and 1 carries the nets of three tiles and is the worst. With the
-scan chains moved to the north band, as planned, the bands carry the counts
-in the last two columns.
+The band usage of the routed top of run 13 is listed in the following table,
+as measured by ``flow/scripts/band_usage.tcl``. The planned columns assume
+four links per crossbar at every cut, which a select at each destination
+would give. Tracks are those crossed by routed wires, out of 2,871 to 2,875
+free tracks in the north band and 2,858 to 2,862 in the south band after the
+M2 rails and M6 straps, or 56.6 per um over M2, M4 and M6. The last row is
+the worst 1 um cut of each band, at x = 650.5 um next to channel 2, where
+crossing segments are counted. They equal the tracks at every named cut.
 
-==========  ========  ========  =========  =========  ============  ============
-Cut         Crossbar  Flags,    West       West       North band    South band
-            links     credits   nets N     nets S     (scan north)  (scan north)
-==========  ========  ========  =========  =========  ============  ============
-West|0      0         0         112        374        210           276
-0|1         2,248     36        84         281        1,346         1,303
-1|2         2,248     36        56         188        1,294         1,234
-2|3         2,248     36        28         95         1,242         1,165
-==========  ========  ========  =========  =========  ============  ============
+=========  =======  =======  =======  =======  =======  =======  ========  ========
+Cut        Planned  Planned  Nets N   Nets S   Tracks   Tracks   Height N  Height S
+           nets N   nets S                     N        S        (um)      (um)
+=========  =======  =======  =======  =======  =======  =======  ========  ========
+West|0     210      276      118      124      124      124      3.5       3.5
+0|1        1,346    1,303    625      596      626      596      17.7      16.9
+1|2        1,294    1,234    1,194    1,130    1,242    1,170    35.1      33.2
+2|3        1,242    1,165    617      564      617      564      17.4      16.0
+Worst      --       --       --       --       1,352    1,301    38.2      36.9
+=========  =======  =======  =======  =======  =======  =======  ========  ========
 
-At about 30 usable tracks per um over M2, M4 and M6, 1,346 nets with 20%
-spare need 1,346 x 1.2 / 30 = 53.8 um. Each band is therefore 54 um (200
-rows). Keeping the strip at 6:1 then makes a tile about 310 x 109 um and the
-die about 1,318 x 220 um. These figures are replaced by the first placement
-and its congestion map.
+The global router takes 75% of each layer's tracks as its capacity (layer
+adjustment 0.25), which is 42.5 usable tracks per um in the north band and
+42.3 in the south band. With 20% spare the worst cut needs 1,352 x 1.2 /
+42.5 = 38.2 um in the north band and 1,301 x 1.2 / 42.3 = 36.9 um in the
+south band, as listed in the last two columns. Bands of 50.76 um (188 rows)
+therefore hold with margin at every cut. The planned 1,346 nets of the north
+band between tiles 0 and 1 would need 39.5 um by the same rule, at the 1.04
+tracks per net measured at the centre cut. The 30 usable tracks per um
+assumed before routing, about half of the free tracks, would call for 54.1
+um at the worst cut. Note that the routed top fills at most 47% of the free
+tracks on any cut with a clean route, so it does not show how close to the
+router's 75% a band can be filled. The core is 1,272.9 x 214.7 um and the
+die 1,275.0 x 216.8 um.
 
 7.3 Power grid
 --------------
@@ -803,14 +818,10 @@ The group-table BIST misses one-way couplings within a word that need the
 pair order it never reads (section 6.3). It cannot be closed within the run
 limit while the March part stays whole.
 
-The floorplan scripts still place bands of 50.76 um and tiles of 299.4 um,
-derived at the cut between tiles 1 and 2. At the cut between tiles 0 and 1
-those bands leave 11% spare in the south band instead of 20%, and they must
-grow to 54 um as derived in section 7.2.
-
-The first placement of the top with 50.76 um bands showed no global-route
-overflow in either band (run 5 of the run records), so the bands were left
-as placed until detailed routing shows whether the spare is needed.
+The bands of 50.76 um hold with 20% spare at every cut of the routed top
+of run 13, measured in run 20 (section 7.2), so they do not grow. The
+measurement covers one placement, and the crossbar selects are not
+constrained to their place.
 
 The placed design holds about 191,500 cells at ``QUEUE_DEPTH`` 16, against
 the planned 112,000 (runs 1 and 8 of the run records). Both levels meet the
