@@ -62,6 +62,11 @@ the port to the ``lite_clk`` registers' arrival::
     [INFO FLW-0958] Scan-mode lite_clk lead -1.9 ps, 0 delay buffers, now -1.9 ps
     [INFO FLW-0998] lite_clk_out 1124.3 ps, lite_clk registers 1127.4 ps
 
+The picture ``runs/pictures/lbs_top_clock_tree.png`` shows the trunk, tile
+branches and H-tree (green) and the trees below the leaves (yellow) as
+connections on the tree-stage database of run 19, drawn by
+``flow/scripts/clock_picture.tcl``.
+
 2. Balance
 ----------
 
