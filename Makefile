@@ -326,6 +326,7 @@ lbs_top_EXTRA_PLACE_INPUTS     = flow/common/setup_repair.tcl flow/place/top_res
 lbs_top_EXTRA_CTS_INPUTS       = "flow/lbs_top/config.mk:Clock tree" flow/cts/top_cts_pre.tcl flow/scan/scan_gates.tcl \
                                  flow/cts/top_cts_post.tcl flow/common/reset_delays.tcl flow/lbs_top/geometry.tcl
 lbs_top_EXTRA_ROUTE_INPUTS     = flow/lbs_top/config.mk:Routing flow/route/top_global_route.tcl flow/scan/scan_gates.tcl \
+                                 flow/scan/block_scan_gates.tcl \
                                  flow/route/band_crossing.tcl flow/common/mode_repair.tcl flow/common/reset_delays.tcl \
                                  flow/lbs_top/geometry.tcl
 

@@ -18,21 +18,28 @@ foreach net [$block getNets] {
 }
 source $::env(LBS_ROOT)/flow/scan/scan_gates.tcl
 lbs_gate_scan_ports scan_in*
+source $::env(LBS_ROOT)/flow/scan/block_scan_gates.tcl
+lbs_gate_block_scan_inputs
 source $::env(LBS_ROOT)/flow/route/band_crossing.tcl
 source $::env(LBS_ROOT)/flow/common/mode_repair.tcl
 source $::env(LBS_ROOT)/flow/common/reset_delays.tcl
 
 # Design repair on global-route parasitics took about a minute per 1,000
 # nets, evenly over all 45,000 nets rather than on a few long ones (run
-# 17), where on placement parasitics it takes under a minute. The leads
-# and long nets were buffered at placement, so design repair here reads
-# placement parasitics, and timing repair keeps the global route's.
+# 17). Run on placement parasitics after the global route, it left nets
+# that the router did not know, and the incremental placement that follows
+# crashed in grt::GlobalRouter::addDirtyNet (run 19). Design repair
+# therefore runs here, on placement parasitics with the leads and gates in
+# place, before the global route, and timing repair follows the global
+# route on its parasitics.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+source $::env(LBS_ROOT)/flow/common/supplies.tcl
 if { [info commands lbs_repair_design_stock] eq "" } {
   rename repair_design_helper lbs_repair_design_stock
   proc repair_design_helper { } {
-    estimate_parasitics -placement
-    lbs_repair_design_stock
-    estimate_parasitics -global_routing
+    utl::info FLW 976 "Design repair ran before the global route"
   }
 }
 
