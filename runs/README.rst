@@ -34,4 +34,11 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 11    top, scan, tree, global route  global route  --       --         -11.1   404       --          --          r09_top_scan_tree
 12    tile, chains by clock leaf     sign-off      -15.3    -159       -41.5   0         0           7,125       r10_tile_scan_order
 13    top, channel leads, GDS        sign-off      -775.4   -85,480    -313.6  0         0           6,369       r11_top_route
+14    top, grid trial                floorplan     --       --         --      --        --          --          r12_top_power_grid
+15    top, IR solves on run 13       IR solve      --       --         --      --        --          --          r12_top_power_grid
+16    top, route over tiles trial    global route  --       --         --      0         --          --          r13_top_m7_trial
+17    top, trunk and H-tree trial    tree          -546.4   --         +10.0   0         --          --          r14_top_clock_trunk
+18    tile, routed-database repair   route         -70.1    --         +3.8    --        0           --          r15_tile_eco
+@@19@@
+20    top, band usage of run 13      measurement   --       --         --      --        --          --          r16_top_bands
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -19,8 +19,8 @@ tile 1, against the top's share of 1.8%::
 
 The new grid was tried on the floorplan (run 14) and on the routed database
 of run 13 (run 15, drop solves only). The top was not routed in these runs.
-The grid went into the top's implementation run at commit 2657ef1 and
-later (run 17).
+The grid went into the top's implementation run at commit bd6e3d8 and
+later (run 19).
 
 1. Cause
 --------

@@ -109,12 +109,14 @@ export PRE_GLOBAL_ROUTE_TCL   = $(LBS_ROOT)/flow/route/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
 
-# Repair after global routing runs in every mode. Run 13 went without it
-# and left 3,944 pins over the slew limit on long unbuffered nets, which
-# placement repair now sees with their leads. Hold repair in each mode keeps
-# this margin in ps for setup.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Design, setup and per-mode hold repair run in the global-route hook on
+# placement parasitics, ahead of the route (top_global_route.tcl gives the
+# reasons), so the flow's own repair after the route is skipped. Hold
+# repair in each mode keeps the first margin in ps for setup, and the
+# second for hold.
+export SKIP_INCREMENTAL_REPAIR = 1
 export LBS_MODE_SETUP_MARGIN  = 20
+export LBS_ROUTE_HOLD_MARGIN  = 40
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
