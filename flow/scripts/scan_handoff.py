@@ -193,6 +193,10 @@ def clock_root(net, memo):
                 current = inst.findITerm("A").getNet()
             elif CLOCK_GATE.match(name):
                 current = inst.findITerm("CLK").getNet()
+            elif (AND_GATE.match(name) and inst.findITerm("A").getNet() is not None
+                  and inst.findITerm("A").getNet() == inst.findITerm("B").getNet()):
+                # Leaf gate of the top's clock H-tree, both inputs on one branch
+                current = inst.findITerm("A").getNet()
             else:
                 root = f"{escape(inst.getName())}/{source.getMTerm().getName()}"
                 break

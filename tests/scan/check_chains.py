@@ -119,6 +119,10 @@ def trace_clock(net):
             net = inst.findITerm("A").getNet()
         elif CLOCK_GATE.match(name):
             net = inst.findITerm("CLK").getNet()
+        elif (AND_GATE.match(name) and inst.findITerm("A").getNet() is not None
+              and inst.findITerm("A").getNet() == inst.findITerm("B").getNet()):
+            # Leaf gate of the top's clock H-tree, both inputs on one branch
+            net = inst.findITerm("A").getNet()
         else:
             return f"{inst.getName()}/{source.getMTerm().getName()}"
     return "loop"
