@@ -386,9 +386,11 @@ and the Liberty alone and times it at SS and FF with the port constraints.
 It also compares the pins of the LEF, the Liberty and the netlist of each
 level, and fails on a copy of a view without one pin. It checks the GDS
 outlines of the top and the tiles against their LEF and runs the netlist
-BIST through the TAP on the handed-off netlists. On the views of run 13, 6
-of its 8 parts passed. Timing at SS and at FF failed on the 109 ports
-without arcs.
+BIST through the TAP on the handed-off netlists. On the views of run 19, 6
+of its 8 parts passed, the netlist BIST with all 81 cases. Timing failed at
+SS (setup -287.6 ps) and counted 204 ports without arcs at both corners: the
+109 ports of the ``lite_clk`` domain and the scan ports, which the gates hold
+constant in the functional mode.
 
 The corners are listed in the following table. The kit's SRAM and
 register-file macros have one view, at TT, 0.70 V and 25 C. The constraints
@@ -412,7 +414,7 @@ fast     FF            0.77 V   0 C
 Neither level is signed off, and the views of section 9 are handed over
 with the items below still open. The open items are listed in the following
 table with the figures of the sign-off runs of the run records (run 12 for
-the tile, run 13 for the top), at SS unless the table says otherwise.
+the tile, run 19 for the top), at SS unless the table says otherwise.
 Limits are the specification's.
 
 .. list-table::
@@ -447,39 +449,42 @@ Limits are the specification's.
      - 0.6%
      - 12
    * - Top setup
-     - -724 ps in func and bist, 1,118 of 17,442 endpoints. -775 ps on the
-       ``scan_out`` ports
+     - -398.6 ps in func, 987 of 17,346 endpoints, on paths across the
+       strip between pipeline stages placed far apart and on the
+       ``lite_clk`` divider's reset input. -58.9 ps at FF
      - 0
-     - 13
+     - 19
    * - Top hold
-     - -314 ps at FF in shift and capture, 2,024 endpoints. -244 ps in func
+     - -246.1 ps in func (44 endpoints) and -235.9 ps at FF (95), from the
+       lockup latch of chain 0 into the ``lite_clk`` scan inputs. -87.7 ps
+       in shift, 43 endpoints
      - 0
-     - 13
-   * - Top output hold
-     - -119 ps at FF on the egress ports
-     - 0
-     - 13
+     - 19
    * - Top removal
-     - -131 ps on ``core_rst_n`` in the scan modes
+     - -159.2 ps on ``core_rst_n`` in shift, 6 of 8 endpoints
      - 0
-     - 13
+     - 19
    * - Top port-register skew
-     - 252 ps, 26 of 51 port registers
+     - 61.4 ps, 2 of 4 port registers
      - 50 ps
-     - 13
+     - 19
    * - Top clock slew
-     - 130 ps at TT on 27 pins behind the ``lite_clk`` divider
+     - 255.7 ps at TT on 50 pins of the ``tck`` tree
      - 60 ps
-     - 13
+     - 19
    * - Top slew and capacitance
-     - Slew up to 5.27 ns on 3,944 pins, worst at channel buffers of long
-       nets. 63.3 fF on 4 crossbar flop outputs
-     - 0.32 ns, 46.1 fF
-     - 13
+     - Slew up to 10.45 ns, worst on the ``test_mode`` net to the tile
+       scan-input gates, 4,146 pins. 23.19 fF on one hold buffer
+     - 0.32 ns, 23.04 fF
+     - 19
+   * - Top hold buffers
+     - 18.99% of cell area
+     - 10%
+     - 19
    * - Top static IR
-     - 5.78% on VDD and 12.9% on VSS at tile 1 at the workload
+     - 1.94% on VDD and 1.80% on VSS at tile 2 at the workload
      - 1.8%
-     - 13
+     - 19
    * - Static IR, levels added
      - At 1.25 times the load, all-broadcast 4.04% on VDD and 4.60% on
        VSS, all-BIST 4.49% on VDD and 4.13% on VSS
@@ -500,8 +505,7 @@ Limits are the specification's.
      - about 112,000
      - 3, 8
 
-The egress output hold, the removal on ``core_rst_n`` and the port-register
-skew reach across the block's boundary. Until they are closed, the egress
-outputs can change up to 119 ps before the reference edge at FF, and the
-chip must give them that much hold margin. The port budgets of section 7
-hold only to within the port-register skew.
+The removal on ``core_rst_n`` in shift and the port-register skew reach
+across the block's boundary. Until they are closed, the tester must release
+``core_rst_n`` in shift with 160 ps of margin, and the port budgets of
+section 7 hold only to within the port-register skew of 61 ps.

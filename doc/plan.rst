@@ -829,29 +829,34 @@ placed-timing target at the slow corner with ideal clocks: the tile with
 +5.8 ps (run 3) and the top with +1.6 ps on its worst path (run 8), after
 the BIST run flag, start pulse and result controls were staged per column.
 
-Both levels have been routed to GDS and run whole through sign-off (runs
-12 and 13 of the run records). The tile misses setup by 15 ps on boundary
-paths and hold by 42 ps in the capture mode, from ``scan_en`` to the scan
-enables, and misses port-register skew, slew on 22 pins and its 0.6% IR
-share. The chain order by clock leaf after the tree took its hold buffers
-from 13.85% to 7.49% of cell area. A repair on the routed database reads
-the same misses and repairs them, but its detailed route of the touched
-nets failed.
+Both levels have been routed to GDS (runs 12 and 19 of the run records).
+The tile misses setup by 15 ps on boundary paths and hold by 42 ps in the
+capture mode, from ``scan_en`` to the scan enables, and misses
+port-register skew, slew on 22 pins and its 0.6% IR share (run 12). A
+repair on the routed database met hold in every mode, but routing the
+whole tile again left setup at -70 ps (run 18), so the routed tile of run
+12 stays.
 
-The top's clock tree spreads its registers over 440 ps at the slow corner,
-and the tile pins arrive 308 ps apart from tile 0 to tile 3, because the
-flow balanced the tree with both corners loaded. With the long nets that
-got no repair after the global route, this gives setup misses up to 775 ps,
-hold misses up to 314 ps and port-register skew of 252 ps. The tree needs
-balancing at one corner at a time, and the top a repair after the global
-route or on the routed database. The ``lite_clk`` divider's clock pins miss
-the clock slew limit.
+The top's clock is a planned trunk and H-tree of 16 leaves, balanced at
+the slow corner (run 19). At the tree stage its leaves and the tile pins
+with their insertion delay lie within 14 ps of their mean at SS and 21 ps
+at FF, against 500 ps in run 13. The scan ports and the tiles' scan inputs
+are gated by ``test_mode``, so the functional and BIST modes time no path
+from the west edge to a chain end. Routed and extracted, the spread grew
+to 74 ps at SS, because the H-tree's routed arms do not follow the wire
+estimate that the balance used. The top misses setup by 399 ps, on paths
+across the strip between pipeline stages placed far apart and on the
+``lite_clk`` divider's reset input, whose clock hangs 364 ps early, and
+hold by 246 ps on the lockup latch into the ``lite_clk`` scan segment. Its
+per-mode hold repair with a 40 ps margin took the hold buffers to 19% of
+cell area.
 
-The global router's grid has no free track over a tile on any layer, M7
-included. Every net across a tile is therefore led through the channels,
-clock branches included.
+The global router reads M7 over a tile as full, because the tile's
+obstructions reach M6, the layer below the top's highest routing layer
+(run 16). M7 over the tiles carries the top's power straps, and every net
+across a tile is led through the channels.
 
-Static IR misses at both levels. The top's check reads 12.9% on VSS at tile
-1 against 1.8%, where the tiles' current enters through the M6 to M7 vias
-under the top's straps, and the check at 1.25 times the all-broadcast load
-reads 4.6% against 3% with netlist activity.
+Static IR: with M8 and M9 astride the bumps and M7 over the tiles, the
+top reads 1.94% on VDD and 1.80% on VSS against its 1.8% share (run 19,
+against 12.9% in run 13). The tile reads 0.88% against 0.6% (run 12), and
+its proposed M5 straps at 2.7 um were not built.

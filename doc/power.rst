@@ -158,6 +158,12 @@ the four tiles. A percentage is of 0.70 V.
      - 25 um, 10.8 um
      -
      - 13
+   * - Top grid, pitch of each rail's straps on M8 and M9, and on M7
+       over the tiles
+     - 5 um, 2.7 um
+     - 5 um, 2.7 um
+     -
+     - 19
    * - Tile at the workload, 46.84 mW (sign-off)
      - 4.90 mV, 0.70%, at ``wire10363`` (143.32, 56.43)
      - 6.18 mV, 0.88%, at ``clkbuf_5_2__f_core_clk_regs`` (57.67, 70.74)
@@ -168,6 +174,11 @@ the four tiles. A percentage is of 0.70 V.
      - 90.3 mV, 12.91%, at ``u_tile1`` (502.20, 107.43)
      - missed
      - 13
+   * - Top at the workload (sign-off)
+     - 13.6 mV, 1.94%, at ``u_tile2`` (813.24, 107.82)
+     - 12.6 mV, 1.80%, at ``u_tile2`` (813.24, 107.43)
+     - missed
+     - 19
    * - Tile, all-broadcast, 78.89 mW
      - 5.89 mV at ``clkbuf_5_0__f_core_clk_regs`` (57.67, 52.11)
      - 7.82 mV at ``clkbuf_5_2__f_core_clk_regs`` (57.67, 70.74)

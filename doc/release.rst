@@ -19,7 +19,7 @@ clocks, resets and port budgets, is given in the Barranca-LBS Integration
 Notes. Scan and memory BIST are given in the Barranca-LBS Test Access
 Integration document.
 
-Release commit: see README
+Release commit: the commit tagged ``release-1.0``, named in the README
 
 2 Views
 =======
@@ -94,5 +94,7 @@ C3 a BIST start that comes right after a core reset can be lost. The tester
 procedure of the Test Access Integration document keeps a start clear of
 C3.
 
-The views of run 19 had not been built, and the integration trial had not
-been run on them, when this note was written.
+The views of run 19 were built by ``make views``, and the integration trial
+passed six of its eight parts on them. Timing through the Liberty views
+fails, with 204 ports that have no arc, as the Integration Notes, section
+9, describe.
