@@ -485,11 +485,11 @@ Limits are the specification's.
      - 1.94% on VDD and 1.80% on VSS at tile 2 at the workload
      - 1.8%
      - 19
-   * - Static IR, levels added
-     - At 1.25 times the load, all-broadcast 4.04% on VDD and 4.60% on
-       VSS, all-BIST 4.49% on VDD and 4.13% on VSS
+   * - Static IR, levels added (met)
+     - Met at 1.25 times the load: all-broadcast 2.38% on VDD and 2.65% on
+       VSS, all-BIST 2.84% on VDD and 2.52% on VSS
      - 3%
-     - 12, 13
+     - 12, 19
    * - Flat timing across both levels
      - Setup -711 ps in func and bist. Hold -314 ps at FF in shift and
        capture, -310 ps in func

@@ -199,11 +199,31 @@ the four tiles. A percentage is of 0.70 V.
      - 19.10 mV at (1269.97, 118.23), east edge of ``u_tile3``
      -
      - 13
+   * - Top, all-broadcast (project's check)
+     - 10.78 mV at (777.22, 48.33), south band below ``u_tile2``
+     - 10.73 mV at (733.05, 44.82), south band below ``u_tile2``
+     -
+     - 19
+   * - Top, all-BIST (project's check)
+     - 9.12 mV at (26.78, 164.43), west region
+     - 7.83 mV at (26.49, 124.74), west region
+     -
+     - 19
    * - Tile and top added, all-broadcast
      - 28.31 mV, 4.04%
      - 32.19 mV, 4.60%
      - missed
      - 12, 13
+   * - Tile and top added, all-broadcast
+     - 16.67 mV, 2.38%
+     - 18.54 mV, 2.65%
+     - met
+     - 12, 19
+   * - Tile and top added, all-BIST
+     - 19.88 mV, 2.84%
+     - 17.66 mV, 2.52%
+     - met
+     - 12, 19
    * - Tile and top added, all-BIST
      - 31.42 mV, 4.49%
      - 28.92 mV, 4.13%

@@ -39,6 +39,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 16    top, route over tiles trial    global route  --       --         --      0         --          --          r13_top_m7_trial
 17    top, trunk and H-tree trial    tree          -546.4   --         +10.0   0         --          --          r14_top_clock_trunk
 18    tile, routed-database repair   route         -70.1    --         +3.8    --        0           --          r15_tile_eco
-@@19@@
+19    top, trunk, gates, new grid    sign-off      -398.6   -59,370    -246.1  0         0           7,348       r17_top_run19
 20    top, band usage of run 13      measurement   --       --         --      --        --          --          r16_top_bands
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

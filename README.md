@@ -7,12 +7,28 @@ one ingress, intermediate and egress port. The top level (`lbs_top`) holds the
 two rotating crossbars, the group table, the AXI4-Lite registers, memory BIST
 and the IEEE 1149.1 test access port. The block has 30 SRAM macros.
 
-![Top level routed, run 13](runs/pictures/lbs_top_route.png)
+![Top level routed, run 19](runs/pictures/lbs_top_route.png)
 
 The specification is in `doc/`: the Design Plan (`doc/plan.rst`), the
 Interface Specification (`doc/interface.rst`), the plan review
 (`doc/design_review.rst`) and the test access integration document
-(`doc/test_access.rst`).
+(`doc/test_access.rst`). The hand-off is described in the Integration Notes
+(`doc/integration.rst`), the power and IR results in `doc/power.rst`, and the
+release in `doc/release.rst`.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section, tagged `release-1.0`.
+Its flow is that of commit e3e4dd6, at which run 19 was built; later commits
+changed only the scan tools, documents and records. It is **not signed off**: it is cut from
+the best routed databases, run 12 for the tile and run 19 for the top, and
+the misses listed below and in `signoff/pending` stand. `make views` builds
+the hand-off views of both levels from those databases (GDS with the tiles
+merged, LEF abstract, Liberty per corner, netlists, SPEF, constraints per
+mode, scan hand-off file and a manifest), and `make integration` plays the
+chip's top level with them. `make signoff` was not run end to end from a
+clean checkout of this commit; each of its parts was run by its own target on
+the same build, as listed under State.
 
 ## Targets and results
 
@@ -24,72 +40,100 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 |---|---|---|---|
 | Egress throughput, worst egress | at most 2.56 cycles per cell | 2.56 | bench `+test=workload`, 8814895 |
 | BIST run length | under 5,000 core cycles | 4,614 | bench `+test=bist`, 8814895 |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% at both levels | runs 12 and 13 |
-| Planned size | about 112,000 placed cells | 191,513 (4 x 38,826 + 36,209), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 8, 8814895 |
-| Tile, every mode at SS and FF, routed | sign-off | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables) | run 12, 7d71a37 |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% at both levels | runs 12 and 19 |
+| Planned size | about 112,000 placed cells (corrected estimate about 191,500, Design Plan section 8.1) | 191,513 (4 x 38,826 + 36,209), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 8, 8814895 |
+| Die area | tile at most 34,000 um2, top at most 285,000 um2 | 33,868 and 276,443 um2 | runs 12 and 19 |
+| Tile, every mode at SS and FF, routed | sign-off | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 12, 7d71a37 |
 | Tile DRC, LVS, routing, equivalence, netlist simulation, crossings | sign-off | pass | run 12, 7d71a37 |
 | Tile static IR at the workload | 0.6% (the tile's share) | missed: 0.70% VDD, 0.88% VSS | run 12, 7d71a37 |
-| Top, every mode at SS and FF, routed | sign-off | missed: setup -775 ps, hold -314 ps, port skew 252 ps, slew, IR 12.9% | run 13, eea0f08 |
-| Top LVS, equivalence, netlist simulation, crossings, constraints | sign-off | pass (equivalence, crossings and netlist simulation after the fixes of run 13) | run 13 |
-| Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches; trace and shift simulation pass on both routed netlists | run 13 |
+| Top, every mode at SS and FF, routed | sign-off | missed: setup -398.6 ps (987 endpoints), hold -246.1 ps (44), removal -159.2 ps in shift, port skew 61.4 ps, clock slew 255.7 ps (tck tree), slew 10.45 ns on the `test_mode` net | run 19 |
+| Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.80% VSS (run 13: 5.78% and 12.9%) | run 19 |
+| Top equivalence, RTL match, netlist simulation, crossings, constraints, grid, power | sign-off | pass | run 19 |
+| Top DRC | sign-off | not finished when this was recorded (run 13 passed with the earlier grid) | run 19 |
+| Top LVS, routing, goals (die area) | sign-off | pass | run 19 |
+| Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches; trace, hand-off file and shift simulation pass on both routed netlists | runs 12 and 19 |
 | Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 12 |
-| SLVT share per level | at most 25% | tile 6.4%, top 10.7% routed | runs 12 and 13 |
-| Hold buffers | under 10% of cell area | tile 7.49%, top 7.80% | runs 12 and 13 |
-| Static IR drop at 1.25 times the higher load | 3% per rail | missed: all-broadcast 4.04% VDD, 4.60% VSS; all-BIST 4.49% VDD, 4.13% VSS (top and tile added) | runs 12 and 13 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed: setup -711 ps, hold -314 ps | run 13 |
-| BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists; four one-way couplings inside a group-table word escape as stated in Design Plan section 6.3 | run 13 |
+| SLVT share per level | at most 25% | tile 6.4%, top 9.4% routed | runs 12 and 19 |
+| Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.99% | runs 12 and 19 |
+| Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.38% VDD, 2.65% VSS; all-BIST 2.84% VDD, 2.52% VSS (top and tile added) | runs 12 and 19 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed in run 13: setup -711 ps, hold -314 ps; the run on run 19 had not finished when this was recorded | run 13 |
+| BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 19 |
+| Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views misses (setup -287.6 ps at SS), 204 ports have no Liberty arc | run 19 |
 
 ## State
 
 Closed: the specification, the protocol models (`make model`), the full RTL
 at `QUEUE_DEPTH` 16, the top-level testbench with its reference model (eleven
 runs, all passing, 100% line and branch coverage, mutant bars met at both
-levels), the constraints of all four modes at both levels, scan stitching
-of both levels, both levels through clock tree, routing with no router
-violation and GDS (pictures in `runs/pictures/`), the tile's hand-off views,
-a whole `signoff run` of each level (runs 12 and 13), and the project's own
-checks, each seen to fail on a bad input: `make xreset`, `make scan-check
-scan-sim`, `make bist-netlist`, `make activity` and the utilization, SLVT,
-hold-buffer, IR and flat-timing scripts of `make own-signoff`.
+levels), the constraints of all four modes at both levels, scan stitching of
+both levels with the scan hand-off file written from the routed databases,
+both levels through clock tree, routing with no router violation and GDS,
+the hand-off views of both levels (`make views`) with the integration trial
+(`make integration`), the test-access description, the integration notes,
+the power and IR document, and the project's own checks, each seen to fail
+on a bad input.
 
-RTL freeze: the RTL is frozen at commit 8814895. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit 8814895. No RTL change was made
+after it.
 
-Neither level is signed off. The open items, with their figures in `runs/`,
-`signoff/pending` and `doc/plan.rst` section 10, are:
+Neither level is signed off. The tile's sign-off figures are those of run
+12; its repair on the routed database (run 18) met hold in every mode but
+its reroute of the whole tile left setup at -70 ps, so run 12 stays. The
+top was implemented again in run 19 with a planned clock trunk and H-tree
+(run 17 and `runs/r14_top_clock_trunk.rst`), scan ports and tile scan
+inputs gated by `test_mode`, channel leads before placement repair, repair
+in every mode ahead of the global route, and a power grid with M8 and M9
+straps astride the bumps and M7 over the tiles (runs 14 and 15). The open
+items, with their figures, stand in `signoff/pending` and in the Integration
+Notes, section 10:
 
-- The tile misses setup by 15 ps on boundary paths, hold by 42 ps in the
-  capture mode from `scan_en`, port-register skew (85 ps against 50 ps),
-  slew on 22 pins and its 0.6% IR share (0.88%). A repair on the routed
-  database (`make eco-tile`) reads the same misses and repairs them, but its
-  detailed route of the touched nets failed (run 12), so it is not in the
-  main flow.
-- The top's clock tree spreads its registers over 440 ps at SS, which with
-  the long wires that got no repair after the global route gives setup
-  misses up to 775 ps and hold misses up to 314 ps, port-register skew of
-  252 ps and slew misses on long nets. The tile pins arrive 308 ps apart
-  from tile 0 to tile 3. The `lite_clk` divider's clock pins miss the clock
-  slew limit.
-- Static IR: the top's check reads 12.9% on VSS at tile 1 against 1.8%, and
-  the project's check at 1.25 times the higher load reads 4.6% against 3%.
-- Flat timing across both routed netlists with their SPEF shows the top's
-  misses (setup -711 ps, hold -314 ps).
-- The whole sign-off run of the top (run 13) also failed crossings,
-  equivalence, RTL match and netlist simulation on its configuration and
-  bench. Those were mended, and the four checks pass in runs of their own.
-- The placed size is 191,513 cells against the planned 112,000, even at the
-  smallest queue depth (run 1 explains why).
-- The memory BIST of the 32-bit group tables cannot read every bit pair of a
-  word both as 01 and as 10 within the 5,000-cycle limit, so some one-way
-  couplings inside a word escape there (Design Plan section 6.3).
+- Top timing (run 19): setup -398.6 ps at SS on paths across the strip
+  between pipeline stages placed far apart and on the `lite_clk` divider's
+  reset input, whose clock hangs 364 ps early; hold -246 ps on the lockup
+  latch into the `lite_clk` scan segment; removal -159 ps on `core_rst_n` in
+  shift. The planned clock holds 14 ps at the tree stage but 74 ps routed.
+- Top electrical and clocks (run 19): slew 10.45 ns on the `test_mode` net
+  to the tile scan-input gates, left unbuffered as a constant net; clock slew
+  256 ps on the `tck` tree; port-register skew 61 ps against 50 ps.
+- Top hold buffers take 18.99% of cell area against 10%, from the per-mode
+  hold repair with a 40 ps margin (run 19).
+- Static IR: the top reads 1.94% and 1.80% against 1.8% (run 19), the tile
+  0.70% and 0.88% against 0.6% (run 12). At 1.25 times the higher load, with both levels added, the
+  project's check is met (2.84% worst, run 19).
+- Flat timing across both routed netlists: missed in run 13 (setup -711 ps, hold -314 ps);
+  the run on run 19 had not finished when this was recorded.
+- The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
+  skew and slew on 22 pins (run 12). Its repair on the routed database met
+  hold but left setup at -70 ps after rerouting (run 18).
+- The memory BIST misses some couplings inside a word (design review C1),
+  and a BIST start right after a core reset can be lost (C3).
+- Test pins that face a channel (`test_mode`) stay on the tile's west edge;
+  moving them needs the tile implemented again.
 
-The global router's grid has no free track over a tile on any layer, M7
-included, so the top leads every net across a tile through the channels
-(run 13). Two detailed routes of the tile's and the top's size do not fit
-in 47 GB of memory together.
+Size: the Requirements estimate about 112,000 placed cells, 24,000 a tile
+and 16,000 in the top. The Design Plan, section 8.1, derives the size from
+the flops that each unit needs at 1.0 GHz, 8,782 in a tile and 7,304 in the
+top at `QUEUE_DEPTH` 16, the smallest depth allowed, and from the placed
+cells per flop of runs 3 and 8. The corrected estimate is about 191,500
+placed cells, and the placed design holds 191,513 (4 x 38,826 + 36,209).
+The cell buffers of the ingress and the egress and the 256-bit data stages
+alone take 5,504 flops a tile, so no setting within the Requirements brings
+the design near 112,000.
 
-`make ci` took 22 to 25 minutes on clean clones (commits c4b375a and
-00be1a9), against an aim of 20.
+The global router reads M7 over a tile as full, because the tile's
+obstructions reach M6, the layer below the top's highest routing layer (run
+16). M7 over the tiles therefore carries the top's power straps, and every
+net across a tile is led through the channels. The bands of 50.76 um keep
+their 20% spare at every cut of the routed top (run 20). Two detailed routes
+of the tile's and the top's size do not fit in 47 GB of memory together.
+
+`make signoff` was not run end to end from a clean checkout. Its parts were
+run by their own targets on one build: the tile's sign-off run of run 12,
+and for run 19 the top's sign-off run without DRC (23 checks pass; open: slack, clocks,
+electrical, IR, levels), a DRC run that had not finished when this was
+recorded, and the own checks listed in the
+table. `make ci` took 11.7 minutes on a clean clone of 89d9d42 with an empty
+home folder (13 steps passed), against an aim of 20.
 
 ## Use
 
@@ -103,14 +147,18 @@ and the sign-off command `signoff`, which is the project's sign-off. Only a
 | `make ci` | The test command: bench, coverage and mutant checks of both levels, the tile's flow through global placement with its checks, `signoff run --early` on both levels |
 | `make place` | Synthesis, floorplan, power grid and placement of both levels |
 | `make model` | The Murphi models (outside CI, about five minutes) |
-| `make cts route final views` | Scan, clock tree, routing, GDS and the tile's hand-off views |
-| `make eco-tile` | Repair on the routed tile with extracted parasitics (not yet in the main flow) |
+| `make cts route final` | Scan, clock tree, routing and GDS of both levels |
+| `make views` | Hand-off views of both levels and their manifest |
+| `make integration` | The integration trial on the hand-off views |
+| `make eco-tile` | Repair on the routed tile with extracted parasitics (not in the main flow, run 18) |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile and the top, and the project's own checks |
 | `make xreset` | Four-state reset simulation of both levels in Icarus |
-| `make scan-check scan-sim` | Chain trace, balance and lockup latches; shift simulation of every chain |
+| `make scan-handoff scan-check scan-sim` | Scan hand-off file, chain trace, balance and lockup latches; shift simulation of every chain |
 | `make bist-netlist` | BIST through the TAP on the netlists, with faulty memory models |
 | `make activity` | Netlist activity of the all-broadcast and all-BIST loads for the IR script |
 | `make own-signoff` | Utilization, SLVT share, hold-buffer area, IR at 1.25 times the load, flat timing |
+| `make ir-maps` | IR map pictures of both rails at both levels from the last sign-off runs |
+| `make bump-sources` | The bump feed points of the top's IR check, from its power grid |
 | `tests/run_bench.sh` | All bench runs in Verilator |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
