@@ -491,10 +491,10 @@ Limits are the specification's.
      - 3%
      - 12, 19
    * - Flat timing across both levels
-     - Setup -711 ps in func and bist. Hold -314 ps at FF in shift and
-       capture, -310 ps in func
+     - Setup -360.9 ps in func and bist. Hold -255.5 ps in func, -240.5 ps
+       at FF, -198.9 ps in capture
      - 0
-     - 13
+     - 19
    * - Memory BIST
      - Four one-way couplings within a group-table word escape (design
        review case C1)

@@ -162,7 +162,8 @@ SLVT share of the top              9.4% (limit 25%)                          pas
 Hold buffers of the top            18.99% of cell area (limit 10%)           missed
 IR at 1.25 times, all-broadcast    2.38% VDD, 2.65% VSS, levels added        pass
 IR at 1.25 times, all-BIST         2.84% VDD, 2.52% VSS, levels added        pass
-Flat timing, both levels           not finished at the record            open
+Flat timing, both levels           setup -360.9 ps at SS, hold -255.5 ps at  missed
+                                   SS and -240.5 ps at FF in func
 =================================  ========================================  ========
 
 The chain check and the hand-off file first stopped at the H-tree's leaf
@@ -192,7 +193,5 @@ which the gates hold constant in the functional mode.
 - DRC of run 19 was still running when this record was written. The grid
   changed since run 13 (M8 and M9 at 5 um, about 64% of each layer), and
   the deck's verdict on it is open.
-- The sign-off checks routing, levels, goals, faults and record were
-  still running when the table above was taken.
 - The routed clock was measured at SS and FF only.
 

@@ -56,7 +56,7 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 | SLVT share per level | at most 25% | tile 6.4%, top 9.4% routed | runs 12 and 19 |
 | Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.99% | runs 12 and 19 |
 | Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.38% VDD, 2.65% VSS; all-BIST 2.84% VDD, 2.52% VSS (top and tile added) | runs 12 and 19 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed in run 13: setup -711 ps, hold -314 ps; the run on run 19 had not finished when this was recorded | run 13 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed: setup -360.9 ps at SS in func and bist, hold -255.5 ps at SS and -240.5 ps at FF in func, -198.9 ps in capture (run 13: -711 and -314 ps) | run 19 |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 19 |
 | Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views misses (setup -287.6 ps at SS), 204 ports have no Liberty arc | run 19 |
 
@@ -100,8 +100,9 @@ Notes, section 10:
 - Static IR: the top reads 1.94% and 1.80% against 1.8% (run 19), the tile
   0.70% and 0.88% against 0.6% (run 12). At 1.25 times the higher load, with both levels added, the
   project's check is met (2.84% worst, run 19).
-- Flat timing across both routed netlists: missed in run 13 (setup -711 ps, hold -314 ps);
-  the run on run 19 had not finished when this was recorded.
+- Flat timing across both routed netlists (run 19): setup -360.9 ps at SS
+  in func and bist, hold -255.5 ps at SS and -240.5 ps at FF in func and
+  -198.9 ps in capture (run 13: -711 ps and -314 ps).
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
   skew and slew on 22 pins (run 12). Its repair on the routed database met
   hold but left setup at -70 ps after rerouting (run 18).
@@ -131,9 +132,10 @@ of the tile's and the top's size do not fit in 47 GB of memory together.
 run by their own targets on one build: the tile's sign-off run of run 12,
 and for run 19 the top's sign-off run without DRC (23 checks pass; open: slack, clocks,
 electrical, IR, levels), a DRC run that had not finished when this was
-recorded, and the own checks listed in the
-table. `make ci` took 11.7 minutes on a clean clone of 89d9d42 with an empty
-home folder (13 steps passed), against an aim of 20.
+recorded, the integration trial, and the own checks listed in the
+table. `make ci` took 11.7, 15 and 11.5 minutes on clean clones of 89d9d42, e3e4dd6
+and 9a0809e with an empty home folder (13 steps passed each time), against
+an aim of 20.
 
 ## Use
 
