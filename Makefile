@@ -29,7 +29,7 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys 
 .PHONY: all synth place scan cts route final views synth-tile synth-top \
         floorplan-tile floorplan-top place-tile place-top scan-tile scan-top \
         cts-tile cts-top route-tile route-top final-tile final-top views-tile \
-        eco-tile abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
+        eco-tile eco-top abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
 
 all: place
 
@@ -53,6 +53,7 @@ cts-tile:       $(BUILD)/lbs_tile/cts.odb
 cts-top:        $(BUILD)/lbs_top/cts.odb
 route-tile:     $(BUILD)/lbs_tile/route.odb
 eco-tile:       $(BUILD)/lbs_tile/eco.odb
+eco-top:        $(BUILD)/lbs_top/eco.odb
 route-top:      $(BUILD)/lbs_top/route.odb
 final-tile:     $(BUILD)/lbs_tile/final.odb
 final-top:      $(BUILD)/lbs_top/final.odb
@@ -282,14 +283,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	cp $$($(1)_R)/5_route.odb $$@
 
 # Repair on the routed database with extracted parasitics, in every mode
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	$(STAMP) $$@ $$< $$($(1)_SDC) flow/eco/eco.tcl flow/common/mode_repair.tcl flow/scripts/load_level.tcl flow/common/supplies.tcl \
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $$($(1)_ECO_PREREQUISITES) FORCE
+	$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_ECO_SCRIPT) flow/eco/eco_common.tcl flow/common/mode_repair.tcl flow/common/reset_delays.tcl \
+	  flow/scripts/load_level.tcl flow/common/supplies.tcl $$($(1)_ECO_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
-	$$(call orfs_run,$(1),flow/eco/eco.tcl,eco,LBS_ECO_INPUT=$$($(1)_B)/route.odb \
-	  LBS_ECO_OUTPUT=$$($(1)_B)/eco.tmp.odb LBS_ECO_REPORTS=$$($(1)_B)/reports/eco)
+	$$($(1)_ECO_RUN)
 	mv $$($(1)_B)/eco.tmp.odb $$@
 
 # Fill, final report and GDS
@@ -337,12 +338,35 @@ lbs_top_EXTRA_SCAN_INPUTS      = $(BUILD)/lbs_tile/scan.odb
 lbs_top_EXTRA_FINAL_INPUTS     = $(BUILD)/lbs_tile/final.gds
 lbs_top_EXTRA_FINAL_SETTINGS   = flow/lbs_top/config.mk:Finishing flow/route/final_rc.tcl
 
-# Each level's final stage takes its routed database. The repair on the
-# routed database (eco-tile) is not in the main flow: in run 18 it routed
-# clean and met hold in every mode, but the reroute of the whole tile left
-# setup at -70 ps and 41 slew misses, worse than the routed tile.
+# Each level's final stage takes its routed database. The tile's repair on
+# the routed database (eco-tile) is not in the main flow: in run 18 it
+# routed clean and met hold in every mode, but the reroute of the whole tile
+# left setup at -70 ps and 41 slew misses, worse than the routed tile. The
+# top's (eco-top, run 21) is.
 lbs_tile_ROUTED                = route
-lbs_top_ROUTED                 = route
+lbs_top_ROUTED                 = eco
+
+# The repair on the routed database: the tile's general one in one
+# session, and the top's with its clock balance in three sessions of one
+# corner each (top_eco.tcl gives the reasons), read against the routed
+# tile's views as sign-off reads them
+lbs_tile_ECO_SCRIPT            = flow/eco/eco.tcl
+lbs_top_ECO_SCRIPT             = flow/eco/top_eco.tcl
+lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
+lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
+                                 $(BUILD)/lbs_tile/views/lbs_tile_fast.lib \
+                                 "flow/lbs_top/config.mk:Repair on the routed database"
+
+lbs_tile_ECO_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco,LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb \
+                     LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb LBS_ECO_REPORTS=$(BUILD)/lbs_tile/reports/eco)
+
+TOP_ECO          = $(call orfs_run,lbs_top,flow/eco/top_eco.tcl,eco_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
+                     LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(BUILD)/lbs_top/reports/eco \
+                     LBS_SLOW_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
+                     LBS_FAST_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_fast.lib)
+lbs_top_ECO_RUN  = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(BUILD)/lbs_top/reports/eco/balanced.odb) && \
+                   $(call TOP_ECO,hold,fast,$(BUILD)/lbs_top/reports/eco/balanced.odb,$(BUILD)/lbs_top/reports/eco/held.odb) && \
+                   $(call TOP_ECO,route,slow,$(BUILD)/lbs_top/reports/eco/held.odb,$(BUILD)/lbs_top/eco.tmp.odb)
 
 $(eval $(call level_rules,lbs_tile))
 $(eval $(call level_rules,lbs_top))

@@ -122,3 +122,10 @@ export LBS_ROUTE_HOLD_MARGIN  = 40
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL   = $(LBS_ROOT)/flow/route/final_rc.tcl
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold margin in ps of the repair on extracted parasitics (top_eco.tcl),
+# where the flow's timer reads the routed wires as sign-off does
+export LBS_ECO_HOLD_MARGIN    = 10

@@ -20,9 +20,20 @@ set ::clock_tree_built 1
 lbs_read_sdc
 set_propagated_clock [all_clocks]
 if { $stage eq "final" } {
-  read_spef $::env(LBS_ROOT)/build/lbs_top/final.spef
+  # The flow's own extraction unless LBS_ARRIVAL_SPEF names another, such
+  # as the sign-off command's extraction at the same corner
+  if { [info exists ::env(LBS_ARRIVAL_SPEF)] } {
+    read_spef $::env(LBS_ARRIVAL_SPEF)
+  } else {
+    read_spef $::env(LBS_ROOT)/build/lbs_top/final.spef
+  }
 } else {
-  set_wire_rc -clock -layer M5
+  # The layer whose RC stands for the clock wires, as the tree stage sets it
+  set rc_layer M5
+  if { [info exists ::env(LBS_CLOCK_RC_LAYER)] } {
+    set rc_layer $::env(LBS_CLOCK_RC_LAYER)
+  }
+  set_wire_rc -clock -layer $rc_layer
   estimate_parasitics -placement
 }
 
