@@ -128,7 +128,7 @@ Static IR, VDD / VSS          5.78% / 12.9%                     1.94% / 1.80%
 Gatesim, equiv, rtl,          failed on configuration, passed   pass
 crossings                     in runs of their own
 LVS                           pass                              pass
-DRC                           pass                              not finished at the record
+DRC                           pass                              pass (see below)
 ============================  ================================  ================================
 
 The remaining setup misses are paths across the strip between pipeline
@@ -190,8 +190,11 @@ which the gates hold constant in the functional mode.
 --------------
 
 - The routed clock was not balanced again.
-- DRC of run 19 was still running when this record was written. The grid
-  changed since run 13 (M8 and M9 at 5 um, about 64% of each layer), and
-  the deck's verdict on it is open.
+- DRC of run 19 was still running when this record was first written. It
+  was run again alone (``signoff run signoff/lbs_top.toml --only drc``, 3
+  cores, 7,141 s) and passed: 3 of 3 items, on 564 of the die's 2,816
+  windows that the command draws, with the markers of the 20 rules that
+  stock blocks break too left unjudged, as the command does. The other
+  2,252 windows were not run.
 - The routed clock was measured at SS and FF only.
 
