@@ -179,7 +179,9 @@ if { $antenna_nets > 0 } {
 filler_placement $::env(FILL_CELLS)
 source $::env(LBS_ROOT)/flow/common/supplies.tcl
 
+# The router's patches live only in the routed wires, and extraction
+# drops them (run 21 lost them so and failed DRC and LVS), so the
+# database is written before the closing extraction
+write_db $::env(LBS_ECO_OUTPUT)
 eco_extract after
 eco_report after
-
-write_db $::env(LBS_ECO_OUTPUT)
