@@ -230,6 +230,12 @@ the four tiles. A percentage is of 0.70 V.
      - missed
      - 12, 13
 
+The repair on the routed top of run 21 left the grid as it was. On its
+database the project's check read 2.45% on VDD and 2.64% on VSS for the
+all-broadcast load and 2.84% and 2.53% for the all-BIST load, tile and top
+added, and the sign-off command 1.94% and 1.80% at the workload, as for
+run 19.
+
 Locations are in um in the level's own coordinates. The sign-off check
 draws each tile's current at the middle of the tile's pins, so a tile's
 centre can carry the top's worst drop there. The project's check spreads

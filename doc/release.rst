@@ -98,3 +98,9 @@ The views of run 19 were built by ``make views``, and the integration trial
 passed six of its eight parts on them. Timing through the Liberty views
 fails, with 204 ports that have no arc, as the Integration Notes, section
 9, describe.
+
+After the release the top's repair on the routed database (run 21) entered
+the main flow, so ``make views`` on a later commit writes the top's views
+from run 21 and not from the release's run 19. Run 21's routed database
+failed the sign-off's routing, DRC and LVS checks (its router patches were
+lost), so the release's views remain those of run 19.

@@ -41,4 +41,5 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 18    tile, routed-database repair   route         -70.1    --         +3.8    --        0           --          r15_tile_eco
 19    top, trunk, gates, new grid    sign-off      -398.6   -59,370    -246.1  0         0           7,348       r17_top_run19
 20    top, band usage of run 13      measurement   --       --         --      --        --          --          r16_top_bands
+21    top, repair on routed DB       sign-off      -238.2   -9,106     -128.3  0         0           7,463       r18_top_eco
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================
