@@ -249,7 +249,11 @@ read further in this round.
 8. Not checked
 --------------
 
-- The stage with the corrected write order was not run to sign-off in
-  this round.
+- The stage with the corrected write order (commit eeda5d7) was run
+  again after the sign-off above. At the same thread count it gave the
+  same figures in every session and after its route (setup -238.2 ps and
+  hold -14.3 ps at SS, a clean detailed route after nine iterations in 62
+  minutes), but its database was not taken through the final stage and
+  sign-off, so its routing, DRC and LVS are not known.
 - Recovery and removal were not timed inside the flow.
 - The routed clock was measured at SS and FF only.
