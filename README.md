@@ -156,7 +156,7 @@ of the tile's and the top's size do not fit in 47 GB of memory together.
 `make signoff` ran end to end at commit 421fac8 (see Release 1.0): the tile
 SIGNOFF OPEN, the top SIGNOFF FAIL, and the own checks as listed in the
 table. `make ci` took 11.7, 15, 11.5 and 14.5 minutes on clean clones of 89d9d42,
-e3e4dd6, 9a0809e and 3333b2a (14.5 minutes) with an empty home folder (13
+e3e4dd6, 9a0809e and 3333b2a with an empty home folder (13
 steps passed each time), against an aim of 20.
 
 ## Use
