@@ -126,6 +126,10 @@ export PRE_FINAL_REPORT_TCL   = $(LBS_ROOT)/flow/route/final_rc.tcl
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold margin in ps of the repair on extracted parasitics (top_eco.tcl),
-# where the flow's timer reads the routed wires as sign-off does
-export LBS_ECO_HOLD_MARGIN    = 10
+# Hold margins in ps of the repair on extracted parasitics (top_eco.tcl),
+# by corner. Its timer reads the routed wires as sign-off does, but the
+# stage routes every signal net again, clock nets too: in run 21 hold at
+# the 19 and 17 worst endpoints came out 24 ps (SS) and 48 ps (FF) below
+# the repair's 10 ps margin.
+export LBS_ECO_HOLD_MARGIN_SLOW = 15
+export LBS_ECO_HOLD_MARGIN_FAST = 20
