@@ -253,7 +253,12 @@ read further in this round.
   again after the sign-off above. At the same thread count it gave the
   same figures in every session and after its route (setup -238.2 ps and
   hold -14.3 ps at SS, a clean detailed route after nine iterations in 62
-  minutes), but its database was not taken through the final stage and
-  sign-off, so its routing, DRC and LVS are not known.
+  minutes). That database then went through the final stage and a sign-off
+  run of the top at commit 318e4bc (8 cores, not recorded): the routing
+  check and LVS passed (the only failed item of each was the pending row
+  that no longer had a miss under it), and every timing, electrical and
+  clock figure was that of the table above. Its DRC windows were still
+  running when the run was stopped, after 70 minutes, to leave memory to
+  the detailed route of run 22, so its DRC is not known.
 - Recovery and removal were not timed inside the flow.
 - The routed clock was measured at SS and FF only.
