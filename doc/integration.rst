@@ -181,11 +181,11 @@ SS      1,192.5 ps                -14.1 to +9.0 ps      -10.1 to +12.8 ps
 FF      819.3 ps                  -9.6 to +20.8 ps      -16.6 to +17.3 ps
 ======  ========================  ====================  ====================
 
-Routed and extracted (run 21, ``runs/r18_arrivals_final.txt``), the leaves
-and the tiles lie from -75.0 to +72.5 ps around a mean of 1,258.5 ps at SS
-and from -53.7 to +59.2 ps around 888.0 ps at FF. The port budgets of
+Routed and extracted (run 22, ``runs/r19_arrivals_final.txt``), the leaves
+and the tiles lie from -57.6 to +76.3 ps around a mean of 1,234.3 ps at SS
+and within 60.3 ps of 868.8 ps at FF. The port budgets of
 section 7 count from the mean arrival at the block's registers, about
-1,200 ps at SS and 850 ps at FF in run 21, and the chip must
+1,230 ps at SS and 870 ps at FF in run 22, and the chip must
 therefore clock the logic beside the ports with a matching delay. The
 Liberty views carry the tree in their arcs, and the chip clocks them at the
 pin.
@@ -199,10 +199,10 @@ The pin's buffer is placed on the branch of the ``lite_clk`` tree that
 brings the pin to the arrival of the block's ``lite_clk`` registers. At the
 tree stage of run 19 at SS the pin sees the clock 1,124.3 ps after
 ``core_clk`` and the registers 1,127.4 ps, so the AXI4-Lite budgets, which
-count from the pin, apply at the registers to within 3 ps. Run 21 put
-eight pads ahead of the divider's clock pin, which move the pin and the
-registers together; routed, the ``lite_clk`` registers arrive 28.3 ps after
-the mean of the ``core_clk`` registers at SS and 51.4 ps before it at FF.
+count from the pin, apply at the registers to within 3 ps. Run 22 put
+seven pads ahead of the divider's clock pin, which move the pin and the
+registers together; routed, the ``lite_clk`` registers arrive 19.1 ps after
+the mean of the ``core_clk`` registers at SS and 52.7 ps before it at FF.
 The chip's
 AXI4-Lite master must be clocked from this pin, and the master's clock
 delay from the pin counts against its share of the AXI4-Lite budgets.
@@ -303,7 +303,7 @@ sequence are given in the Barranca-LBS Test Access Integration document.
 
 The block is handed over as the views in the following table. They are
 written by ``make views`` from the routed databases of the two levels (run
-12 for the tile, run 21 for the top), the top's to ``build/lbs_top/views``
+12 for the tile, run 22 for the top), the top's to ``build/lbs_top/views``
 and the tile's to ``build/lbs_tile/views``. The manifest
 ``build/lbs_top/views/manifest.txt`` lists every view of both levels with
 its corner, mode, size and SHA-256 digest. The timing views hold one corner
@@ -392,10 +392,10 @@ and the Liberty alone and times it at SS and FF with the port constraints.
 It also compares the pins of the LEF, the Liberty and the netlist of each
 level, and fails on a copy of a view without one pin. It checks the GDS
 outlines of the top and the tiles against their LEF and runs the netlist
-BIST through the TAP on the handed-off netlists. On the views of run 21, 6
+BIST through the TAP on the handed-off netlists. On the views of run 22, 6
 of its 8 parts passed, the netlist BIST with all 81 cases. Timing failed at
-SS (setup -77.8 ps, hold +126.5 ps; run 19: setup -287.6 ps); at FF setup
-was +168.4 ps and hold +40.9 ps. Both corners counted 204 ports without
+SS (setup -5.9 ps, hold +117.6 ps; run 21: setup -77.8 ps, run 19:
+-287.6 ps); at FF setup was +192.3 ps and hold +41.0 ps. Both corners counted 204 ports without
 arcs: the
 109 ports of the ``lite_clk`` domain and the scan ports, which the gates hold
 constant in the functional mode.
@@ -422,8 +422,8 @@ fast     FF            0.77 V   0 C
 Neither level is signed off, and the views of section 9 are handed over
 with the items below still open. The open items are listed in the following
 table with the figures of the sign-off runs of the run records (run 12 for
-the tile, run 21 for the top, both signed off again by ``make signoff`` at
-commit 421fac8), at SS unless the table says otherwise.
+the tile, run 22 for the top, both run through the sign-off command again
+at commit e987ec6), at SS unless the table says otherwise.
 Limits are the specification's.
 
 .. list-table::
@@ -458,62 +458,46 @@ Limits are the specification's.
      - 0.6%
      - 12
    * - Top setup
-     - -238.2 ps in func, 164 of 17,346 endpoints, on BIST result stages and
-       register stages across the strip. -108.5 ps at TT, -27.3 ps at FF.
-       -139.7 ps in shift, BIST results to the TAP
+     - -198.3 ps in func and bist, 149 of 17,347 endpoints, on crossbar,
+       flag, egress and BIST result stages across the strip. -53.2 ps at
+       TT, met at FF. -104.2 ps in shift and capture, BIST results to the TAP
      - 0
-     - 21
+     - 22
    * - Top hold
-     - -16.9 ps in func (19 endpoints) and -38.5 ps at FF (17). -64.1 ps at
-       FF in shift, ``core_rst_n`` to the first reset pipeline stage
+     - -23.3 ps in func (26 endpoints, AXI4-Lite read data) and -31.2 ps at
+       FF (8, BIST mode register into result group 0). -10.7 ps in shift
+       and capture on the same BIST stage
      - 0
-     - 21
-   * - Top removal
-     - -128.3 ps on ``core_rst_n`` in shift, 6 of 8 endpoints
-     - 0
-     - 21
+     - 22
    * - Top clock slew
-     - 180.3 ps at TT on 42 pins of tree leaf nets
+     - 98.9 ps at TT on one pin of a split leaf net
      - 60 ps
-     - 21
-   * - Top slew, capacitance and port buffers
-     - Slew up to 1.02 ns on 1,868 pins, worst on crossbar scan inputs.
-       33.9 fF on three hold-buffer outputs. 81 ports reach logic with no
-       buffer between, the ``test_mode`` gates beside the scan ports among
-       them
+     - 22
+   * - Top slew and capacitance
+     - Slew up to 0.88 ns on 1,320 pins, worst on a crossbar scan input.
+       29.7 fF on one hold-buffer output. ``egr2_tready`` reaches logic
+       with no port buffer
      - 0.32 ns, 23.04 fF
-     - 21
-   * - Top routing, DRC and LVS
-     - Failed on run 21's database, which lost the router's patches to an
-       extraction before it was written: 61,846 minimum-area misses, 35,849
-       V1 enclosure markers, four M2 ends missing from the GDS. The repair
-       stage is corrected and not yet run again; run 19 passed all three
-     - pass
-     - 21
+     - 22
    * - Top hold buffers
-     - 18.94% of cell area
+     - 18.72% of cell area
      - 10%
-     - 21
+     - 22
    * - Top static IR
-     - 1.94% on VDD and 1.80% on VSS at tile 2 at the workload
+     - 1.95% on VDD and 1.81% on VSS at tile 2 at the workload
      - 1.8%
-     - 19, 21
-   * - Top lockup latches
-     - Two lockup latches, resized by the repair on the routed database and
-       moved by legalization, lie 5.9 and 6.5 um from their flops
-     - 5 um
-     - 21
+     - 19, 21, 22
    * - Static IR, levels added (met)
-     - Met at 1.25 times the load: all-broadcast 2.45% on VDD and 2.64% on
+     - Met at 1.25 times the load: all-broadcast 2.45% on VDD and 2.58% on
        VSS, all-BIST 2.84% on VDD and 2.53% on VSS
      - 3%
-     - 12, 21
+     - 12, 22
    * - Flat timing across both levels
-     - Setup -238.2 ps in func, -225.4 ps in bist, -27.3 ps at FF. Hold
-       -25.0 ps in func and -43.4 ps at FF, -170.7 ps in capture and
-       -161.0 ps in shift
+     - Setup -198.3 ps in func and bist, -104.2 ps in shift and capture, met
+       at FF. Hold -17.0 ps at SS, -49.5 ps at FF in func, capture and bist,
+       -38.3 ps at FF in shift
      - 0
-     - 21
+     - 22
    * - Memory BIST
      - Four one-way couplings within a group-table word escape (design
        review case C1)
@@ -524,7 +508,7 @@ Limits are the specification's.
      - about 112,000
      - 3, 8
 
-The removal on ``core_rst_n`` in shift reaches across the block's
-boundary. Until it is closed, the tester must release ``core_rst_n`` in
-shift with 130 ps of margin. The port-register skew is within its 50 ps
-(35.7 ps in run 21), so the port budgets of section 7 hold as given.
+The removal and hold of ``core_rst_n`` in the scan modes are met in run 22,
+so the tester may release ``core_rst_n`` in shift within the scan modes'
+input budgets. The port-register skew is within its 50 ps in run 22, so the
+port budgets of section 7 hold as given.

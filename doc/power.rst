@@ -230,11 +230,12 @@ the four tiles. A percentage is of 0.70 V.
      - missed
      - 12, 13
 
-The repair on the routed top of run 21 left the grid as it was. On its
-database the project's check read 2.45% on VDD and 2.64% on VSS for the
-all-broadcast load and 2.84% and 2.53% for the all-BIST load, tile and top
-added, and the sign-off command 1.94% and 1.80% at the workload, as for
-run 19.
+The repairs on the routed top of runs 21 and 22 left the grid as it was.
+On run 21's database the project's check read 2.45% on VDD and 2.64% on VSS
+for the all-broadcast load and 2.84% and 2.53% for the all-BIST load, tile
+and top added, and the sign-off command 1.94% and 1.80% at the workload, as
+for run 19. On run 22's it read 2.45% and 2.58% (all-broadcast) and 2.84%
+and 2.53% (all-BIST), and the sign-off command 1.95% and 1.81%.
 
 Locations are in um in the level's own coordinates. The sign-off check
 draws each tile's current at the middle of the tile's pins, so a tile's

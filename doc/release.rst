@@ -99,8 +99,11 @@ passed six of its eight parts on them. Timing through the Liberty views
 fails, with 204 ports that have no arc, as the Integration Notes, section
 9, describe.
 
-After the release the top's repair on the routed database (run 21) entered
-the main flow, so ``make views`` on a later commit writes the top's views
-from run 21 and not from the release's run 19. Run 21's routed database
-failed the sign-off's routing, DRC and LVS checks (its router patches were
-lost), so the release's views remain those of run 19.
+After the release the top's repair on the routed database (run 21, and
+run 22 at commit 1ccd596) entered the main flow, so ``make views`` on a
+later commit writes the top's views from run 22 and not from the release's
+run 19. Run 21's routed database failed the sign-off's routing, DRC and LVS
+checks (its router patches were lost). Run 22's passed routing and LVS in
+the sign-off run at commit e987ec6, and its DRC on the 564 drawn windows, with setup -198.3 ps and
+hold -23.3 ps at SS against run 19's -398.6 ps and -246.1 ps. The release's
+views remain those of run 19; neither database is signed off.

@@ -197,9 +197,11 @@ The remaining timing misses are:
   stages of tile 3, and register-to-register stages across the strip
   (egress cells, flags, crossbar data); the ``lite_clk`` divider's reset
   input no longer limits.
-- Removal and hold on ``core_rst_n`` in the scan modes: the flow's timer
-  has recovery and removal checks off (OpenSTA's default), so the stage's
-  delay cells for removal never saw a miss.
+- Removal and hold on ``core_rst_n`` in the scan modes: the stage's delay
+  cells for removal never saw a miss. The cause given here first, that the
+  flow's timer had recovery and removal checks off, was wrong: they were
+  on, and the functional mode's reset exceptions, still loaded when a scan
+  mode was read, hid the paths (run 22, ``runs/r19_top_eco_estimates.rst``).
 - Hold at FF in func on ``rotation_lead`` and at SS on the AXI4-Lite read
   data: the ``lite_clk`` registers sit 51 ps ahead of the mean at FF after
   the pads that were sized at SS.
@@ -260,5 +262,4 @@ read further in this round.
   clock figure was that of the table above. Its DRC windows were still
   running when the run was stopped, after 70 minutes, to leave memory to
   the detailed route of run 22, so its DRC is not known.
-- Recovery and removal were not timed inside the flow.
 - The routed clock was measured at SS and FF only.

@@ -11,7 +11,7 @@ lbs_tile,excepted_endpoints,0
 lbs_tile,exceptions,5
 lbs_tile,hold_slack_ns,-0.041519
 lbs_tile,period_ns,1
-lbs_tile,power_mw,47.3576
+lbs_tile,power_mw,46.8381
 lbs_tile,setup_slack_ns,-0.015303
 lbs_tile,synth_cells,36837
 lbs_tile,timed_endpoints,89428
@@ -21,16 +21,16 @@ lbs_top,bench_cycles,5069
 lbs_top,bench_egress_cycles_per_cell,2.56
 lbs_top,bench_workload_end_ns,4684
 lbs_top,bench_workload_start_ns,1612
-lbs_top,cell_area_um2,7347.96
+lbs_top,cell_area_um2,7657.47
 lbs_top,core_area_um2,273225
 lbs_top,die_area_um2,276443
 lbs_top,excepted_endpoints,1984
 lbs_top,exceptions,12
-lbs_top,hold_slack_ns,-0.246104
+lbs_top,hold_slack_ns,-0.031152
 lbs_top,max_delays_ns,1
 lbs_top,period_ns,1
-lbs_top,power_mw,249.695
-lbs_top,setup_slack_ns,-0.398631
+lbs_top,power_mw,250.985
+lbs_top,setup_slack_ns,-0.198299
 lbs_top,synth_cells,25796
-lbs_top,timed_endpoints,81086
-lbs_top,wire_length_um,2.334e+06
+lbs_top,timed_endpoints,81090
+lbs_top,wire_length_um,2.34245e+06
