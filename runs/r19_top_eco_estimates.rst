@@ -233,6 +233,11 @@ FF (run 21: -75.0 to +72.5 ps and 59.2 ps). The ``lite_clk`` registers lie
   last setup repair took SS hold from 15.1 to 5.9 ps; sign-off reads
   -31.2 ps at FF.
 - The paths of flat hold at FF were not read.
+- ``egr2_tready``, the one port left without a buffer, reaches the tile's
+  ``egr_tready`` pin straight and a hold buffer (``hold57843``) put in by a
+  later hold repair. The stage's own port buffer there was probably taken
+  out again by the balance session's setup repair, which removed 37
+  buffers; that was not confirmed.
 - A route of only the nets that the repair changed, which would keep the
   wires that the repair timed, was not tried in this round; the stage still
   routes every signal net again.
