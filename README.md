@@ -164,9 +164,9 @@ of the tile's and the top's size do not fit in 47 GB of memory together.
 The sign-off command ran on both levels at commit e987ec6, with the own
 checks, views and integration trial beside it (see Release 1.0): the tile
 SIGNOFF OPEN, the top SIGNOFF FAIL, and the own checks as listed in the
-table. `make ci` took 11.7, 15, 11.5 and 14.5 minutes on clean clones of 89d9d42,
-e3e4dd6, 9a0809e and 3333b2a with an empty home folder (13
-steps passed each time), against an aim of 20.
+table. `make ci` took 11.7, 15, 11.5, 14.5 and 13.3 minutes on clean clones of
+89d9d42, e3e4dd6, 9a0809e, 3333b2a and 7d6b349 with an empty home folder
+(13 steps passed each time), against an aim of 20.
 
 ## Use
 
