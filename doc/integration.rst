@@ -423,7 +423,8 @@ Neither level is signed off, and the views of section 9 are handed over
 with the items below still open. The open items are listed in the following
 table with the figures of the sign-off runs of the run records (run 12 for
 the tile, run 22 for the top, both run through the sign-off command again
-at commit e987ec6), at SS unless the table says otherwise.
+at commit e987ec6 and by ``make signoff`` at the release commit 076cb52 as
+run 23, with the same figures), at SS unless the table says otherwise.
 Limits are the specification's.
 
 .. list-table::

@@ -14,12 +14,13 @@ Release 1.0 hands over Barranca-LBS, the multicast switch of the
 video-distribution router, as one hard block in ASAP7 at 1.0 GHz. The block
 ``lbs_top`` holds four instances of the hardened tile ``lbs_tile`` and 30
 SRAM macros. Its views are written from the routed database of run 12 for
-the tile and of run 19 for the top. How each view is read, with the pins,
+the tile and of run 22 for the top. How each view is read, with the pins,
 clocks, resets and port budgets, is given in the Barranca-LBS Integration
 Notes. Scan and memory BIST are given in the Barranca-LBS Test Access
 Integration document.
 
-Release commit: the commit tagged ``release-1.0``, named in the README
+Release commit: the commit tagged ``release-1.0``, named in the README.
+``make signoff`` ran on it end to end as run 23.
 
 2 Views
 =======
@@ -83,10 +84,12 @@ Command                     Result
 4 Status
 ========
 
-The release is not signed off. Neither level has passed a whole sign-off
-run. The open items, with their figures and the runs that measured them,
-stand in the Integration Notes, section 10, and in ``signoff/pending``. The
-limits of the Liberty views are given in the Integration Notes, section 9.
+The release is not signed off. ``make signoff`` on the release commit (run
+23) ended SIGNOFF OPEN on the tile and on the top, with the top's hold
+buffers and the flat timing missed among the own checks. The open items,
+with their figures and the runs that measured them, stand in the
+Integration Notes, section 10, and in ``signoff/pending``. The limits of
+the Liberty views are given in the Integration Notes, section 9.
 
 Cases C1 and C3 of the Barranca-LBS Design Review are open. Under C1 the
 memory BIST misses some couplings between two bits of one word, and under
@@ -94,16 +97,11 @@ C3 a BIST start that comes right after a core reset can be lost. The tester
 procedure of the Test Access Integration document keeps a start clear of
 C3.
 
-The views of run 19 were built by ``make views``, and the integration trial
-passed six of its eight parts on them. Timing through the Liberty views
-fails, with 204 ports that have no arc, as the Integration Notes, section
-9, describe.
+On the views of run 22 the integration trial passed six of its eight
+parts (run 23). Timing through the Liberty views fails, with 204 ports that
+have no arc, as the Integration Notes, section 9, describe.
 
-After the release the top's repair on the routed database (run 21, and
-run 22 at commit 1ccd596) entered the main flow, so ``make views`` on a
-later commit writes the top's views from run 22 and not from the release's
-run 19. Run 21's routed database failed the sign-off's routing, DRC and LVS
-checks (its router patches were lost). Run 22's passed routing and LVS in
-the sign-off run at commit e987ec6, and its DRC on the 564 drawn windows, with setup -198.3 ps and
-hold -23.3 ps at SS against run 19's -398.6 ps and -246.1 ps. The release's
-views remain those of run 19; neither database is signed off.
+Release 1.0 was first cut at commit b63a21e from run 19, with no
+``make signoff`` run at that commit. The top's repair on the routed
+database (runs 21 and 22) entered the main flow after it, and the release
+was cut again at commit 076cb52, whose ``make signoff`` is run 23.

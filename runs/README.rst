@@ -43,4 +43,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 20    top, band usage of run 13      measurement   --       --         --      --        --          --          r16_top_bands
 21    top, repair on routed DB       sign-off      -238.2   -9,106     -128.3  0         0           7,463       r18_top_eco
 22    top, repair, every net's RC    sign-off      -198.3   -6,895     -31.2   0         0           7,658       r19_top_eco_estimates
+23    both, ``make signoff`` of      sign-off      -198.3   -6,895     -31.2   0         0           7,658       r20_release_signoff
+      076cb52 (release 1.0)
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

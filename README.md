@@ -18,25 +18,21 @@ release in `doc/release.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit b63a21e, tagged `release-1.0`. Its flow is that of
-commit e3e4dd6, at which run 19 was built. It is **not signed off**: it is cut
-from the best routed databases at the time, run 12 for the tile and run 19 for
-the top, and the misses then listed in `signoff/pending` stand. `make views`
-builds the hand-off views of both levels (GDS with the tiles merged, LEF
-abstract, Liberty per corner, netlists, SPEF, constraints per mode, scan
-hand-off file and a manifest), and `make integration` plays the chip's top
-level with them. `make signoff` was not run at the release commit.
+Release 1.0 is commit 076cb52, tagged `release-1.0`. `make signoff` ran on
+that commit end to end (run 23, `runs/r20_release_signoff.rst`), in the
+working checkout with no local change, on the build folder of runs 12 (tile)
+and 22 (top); no stage was built again, every stage's stamp matching the
+content of its inputs. It is **not signed off**: the tile and the top each
+ended SIGNOFF OPEN, and the misses listed in `signoff/pending` stand. `make
+views` (the views were up to date) and `make integration` ran on the same
+checkout after it. The views are written from the routed databases of run
+12 (tile) and run 22 (top): GDS with the tiles merged, LEF abstract,
+Liberty per corner, netlists, SPEF, constraints per mode, scan hand-off file
+and a manifest. The first cut of release 1.0, commit b63a21e (run 19), had
+no `make signoff` run at its own commit; the tag was moved from it.
 
-After the release, the top's repair on the routed database (`make eco-top`)
-entered the main flow (run 21) and was improved (run 22, commit 1ccd596).
-At commit e987ec6, in the working checkout with no local change and on the
-build folder of runs 12 and 22 (no stage built again, their stamps matching
-by content), the sign-off command ran on the tile and on the top, each
-recorded (`--record`), with the project's own checks (`make own-checks`),
-`make views` and `make integration` beside them: the three parts of `make
-signoff`, run side by side rather than one after another. The tile ended
-SIGNOFF OPEN and the top SIGNOFF FAIL (see State). The figures below come
-from that run unless they name another.
+The figures below come from run 23 unless they name another run. They equal
+those of the recorded sign-off runs at commit e987ec6 (`runs/signoff.csv`).
 
 ## Targets and results
 
@@ -118,11 +114,11 @@ Integration Notes, section 10:
   0.88 ns, run 21: 1,868 pins and 1.02 ns), 29.7 fF on one hold buffer;
   clock slew 98.9 ps on one pin (run 21: 42 pins at 180 ps); port-register
   skew is met.
-- The top's recorded sign-off run at e987ec6 ended SIGNOFF FAIL: routing,
-  DRC, LVS and record failed only on their pending rows, which no longer
-  had a miss under them (run 21's lost patches), and were removed after the
-  run; its open classes are slack, electrical, clocks, IR and levels. One
-  port (`egr2_tready`) still reaches logic with no buffer (81 in run 21).
+- `make signoff` at the release commit (run 23) ended SIGNOFF OPEN on both
+  levels; the top's routing, DRC and LVS passed. The top's recorded sign-off at
+  e987ec6 had ended SIGNOFF FAIL only on pending rows of run 21 with no
+  miss left under them, which were then removed. One port (`egr2_tready`)
+  still reaches logic with no buffer (81 in run 21).
 - Top hold buffers take 18.72% of cell area against 10% (run 22), from the
   per-mode hold repair with a 40 ps margin on placement parasitics; the
   repair on the routed database does not yet take out what is more than
@@ -161,10 +157,9 @@ net across a tile is led through the channels. The bands of 50.76 um keep
 their 20% spare at every cut of the routed top (run 20). Two detailed routes
 of the tile's and the top's size do not fit in 47 GB of memory together.
 
-The sign-off command ran on both levels at commit e987ec6, with the own
-checks, views and integration trial beside it (see Release 1.0): the tile
-SIGNOFF OPEN, the top SIGNOFF FAIL, and the own checks as listed in the
-table. `make ci` took 11.7, 15, 11.5, 14.5 and 13.3 minutes on clean clones of
+`make signoff` ran on the release commit 076cb52 end to end (run 23): the
+tile and the top SIGNOFF OPEN, and the own checks as listed in the table.
+`make ci` took 11.7, 15, 11.5, 14.5 and 13.3 minutes on clean clones of
 89d9d42, e3e4dd6, 9a0809e, 3333b2a and 7d6b349 with an empty home folder
 (13 steps passed each time), against an aim of 20.
 
