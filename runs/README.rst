@@ -45,4 +45,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 22    top, repair, every net's RC    sign-off      -198.3   -6,895     -31.2   0         0           7,658       r19_top_eco_estimates
 23    both, ``make signoff`` of      sign-off      -198.3   -6,895     -31.2   0         0           7,658       r20_release_signoff
       076cb52 (release 1.0)
+24    top, repair, changed nets      route, stop   --       --         --      --        50          --          r21_top_eco_incremental
+      routed globally again
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

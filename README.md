@@ -109,7 +109,10 @@ Integration Notes, section 10:
   -10.7 ps; removal met. The repair reached -94.9 ps on its own estimate,
   and the new route of every signal net cost about 100 ps on paths it had
   not touched (run 21: 128 ps). Three attempts (runs 19, 21 and 22) have
-  missed this class; a route of the changed nets alone is the next step.
+  missed this class. A fourth (run 24) routed globally only the nets that
+  the repair changed; its detailed route did not converge (50 violations,
+  shorts on M6 over the tiles on three changed nets) and was stopped, so
+  the stage stays as in run 22 (`runs/r21_top_eco_incremental.rst`).
 - Top electrical and clocks (run 22): slew over 0.32 ns on 1,320 pins (worst
   0.88 ns, run 21: 1,868 pins and 1.02 ns), 29.7 fF on one hold buffer;
   clock slew 98.9 ps on one pin (run 21: 42 pins at 180 ps); port-register
@@ -118,7 +121,8 @@ Integration Notes, section 10:
   levels; the top's routing, DRC and LVS passed. The top's recorded sign-off at
   e987ec6 had ended SIGNOFF FAIL only on pending rows of run 21 with no
   miss left under them, which were then removed. One port (`egr2_tready`)
-  still reaches logic with no buffer (81 in run 21).
+  still reaches logic with no buffer (81 in run 21): the repair's setup
+  step takes port buffers out again, as run 24 showed.
 - Top hold buffers take 18.72% of cell area against 10% (run 22), from the
   per-mode hold repair with a 40 ps margin on placement parasitics; the
   repair on the routed database does not yet take out what is more than
