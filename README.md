@@ -110,9 +110,11 @@ Integration Notes, section 10:
   and the new route of every signal net cost about 100 ps on paths it had
   not touched (run 21: 128 ps). Three attempts (runs 19, 21 and 22) have
   missed this class. A fourth (run 24) routed globally only the nets that
-  the repair changed; its detailed route did not converge (50 violations,
-  shorts on M6 over the tiles on three changed nets) and was stopped, so
-  the stage stays as in run 22 (`runs/r21_top_eco_incremental.rst`).
+  the repair changed; its detailed route did not converge (50 violations)
+  and was stopped, so the stage stays as in run 22. Its marking of changed
+  nets had left 1,680 of them on old guides; a trial at global route that
+  makes every changed net again left none
+  (`runs/r21_top_eco_incremental.rst`).
 - Top electrical and clocks (run 22): slew over 0.32 ns on 1,320 pins (worst
   0.88 ns, run 21: 1,868 pins and 1.02 ns), 29.7 fF on one hold buffer;
   clock slew 98.9 ps on one pin (run 21: 42 pins at 180 ps); port-register
@@ -163,9 +165,11 @@ of the tile's and the top's size do not fit in 47 GB of memory together.
 
 `make signoff` ran on the release commit 076cb52 end to end (run 23): the
 tile and the top SIGNOFF OPEN, and the own checks as listed in the table.
-`make ci` took 11.7, 15, 11.5, 14.5 and 13.3 minutes on clean clones of
-89d9d42, e3e4dd6, 9a0809e, 3333b2a and 7d6b349 with an empty home folder
-(13 steps passed each time), against an aim of 20.
+`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4 and 14.3 minutes on clean
+clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718 and 9b8ea31
+with an empty home folder (13 steps passed each time), against an aim of
+20; the last two shared the machine with a detailed route or trial
+sessions.
 
 ## Use
 
