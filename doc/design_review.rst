@@ -188,9 +188,16 @@ following table.
        its pipeline, within the first few ``core_clk`` cycles after
        ``core_rst_n`` rises, is lost there. The controller then waits for a
        done that never comes, and the run ends only with the next core
-       reset. Found by reading the RTL, not yet shown in simulation.
+       reset. Found by reading the RTL and shown by the bench run
+       bist_early_start.
      - Moderate
      - None in the RTL, which is frozen. The test-access description
        requires ``core_rst_n`` high for at least 16 ``core_clk`` cycles
        before a start.
-     - None yet. Open.
+     - Bench run bist_early_start places the Update-DR edge of a TAP start
+       at each ``k`` from 0 to 20 ``core_clk`` edges after ``core_rst_n``
+       rises. On the RTL the start at ``k`` = 1 is lost with the controller
+       left running, no run starts at ``k`` = 0, and every start from
+       ``k`` = 2 passes. The 16-cycle rule holds with a margin of 14 cycles,
+       or 13 if a synchronizer on silicon takes one edge more. The fault
+       stays in the frozen RTL, and the case stays open.

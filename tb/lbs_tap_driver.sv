@@ -172,6 +172,31 @@ module lbs_tap_driver (
       fail("MBIST_CTRL bit 1 read 1");
   endtask
 
+  // Start shifted in and held in Pause-DR, so that its Update-DR edge can be
+  // placed against another event
+  task automatic hold_start();
+    logic [1:0] captured;
+    logic       ignored;
+    load(MBIST_CTRL);
+    aborted = 0;
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+    step(0, 0, ignored);
+    step(0, 1, captured[0]);
+    step(1, 0, captured[1]);
+    step(0, 0, ignored);
+    if (!aborted && captured[1] !== 1'b0)
+      fail("MBIST_CTRL bit 1 read 1");
+  endtask
+
+  // Pause-DR to Run-Test/Idle. The run starts at the third rising TCK edge.
+  task automatic release_start();
+    logic ignored;
+    step(1, 0, ignored);
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+  endtask
+
   task automatic read_status(output logic [30:0] status);
     logic [255:0] value;
     load(MBIST_STATUS);

@@ -1260,6 +1260,116 @@ module lbs_tb;
   endtask
 
   // ==========================================================================
+  // Test: bist_early_start
+  // ==========================================================================
+
+  localparam int EARLY_START_LAST    = 20;
+  localparam int EARLY_START_MINIMUM = 16;
+
+  // k counts the rising core_clk edges from the release of core_rst_n to the
+  // TCK edge that leaves Update-DR. The release comes k core cycles and
+  // 0.1 ns before that edge, so at k = 0 both fall in the same core cycle.
+  task automatic start_after_core_reset(input int k);
+    realtime update_at;
+    longint  released_cycle;
+    longint  update_cycle;
+
+    u_tap.hold_start();
+    @(posedge tck);
+    update_at = $realtime + 60.0;
+    if (k * period_ns + 0.1 >= 60.0) fail($sformatf("bench: a start %0d core cycles late needs a longer hold", k));
+    fork
+      u_tap.release_start();
+      begin
+        #(update_at - $realtime - k * period_ns - 0.1);
+        core_rst_n     = 1;
+        released_cycle = cycle;
+      end
+      begin
+        repeat (3) @(posedge tck);
+        update_cycle = cycle;
+      end
+    join
+    if (update_cycle - released_cycle != k)
+      fail($sformatf("bench: start placed %0d core edges after the core reset, meant %0d",
+                     update_cycle - released_cycle, k));
+  endtask
+
+  task automatic test_bist_early_start();
+    int    lost       [$];
+    int    hung       [$];
+    int    first_ok   = -1;
+    string lost_text  = "";
+    string hung_text  = "";
+
+    watchdog_cycles = 400000;
+    power_on();
+
+    for (int k = 0; k <= EARLY_START_LAST; k++) begin
+      logic [30:0] status;
+      logic [31:0] value;
+      logic [1:0]  response;
+      bit          answered;
+      longint      ar_cycle;
+      int          polls;
+
+      // A TAP reset clears the done of the previous run, which the core reset
+      // keeps, so a done read later belongs to this start.
+      @(posedge core_clk);
+      #(0.3 * period_ns);
+      core_rst_n = 0;
+      wait_cycles(16);
+      trst_pulse();
+      u_tap.reset_to_idle();
+      start_after_core_reset(k);
+
+      // the documented wait, then four more polls
+      u_tap.idle(250);
+      u_tap.read_status(status);
+      polls = 0;
+      while (status[0] !== 1'b1 && polls < 4) begin
+        u_tap.idle(50);
+        u_tap.read_status(status);
+        polls++;
+      end
+      u_axil.read(12'h004, value, response, answered, ar_cycle);
+      if (!answered || response != 2'b00) fail($sformatf("BIST status read after a start at k %0d not answered", k));
+
+      // first_ok ends as the smallest k from which every later start completed
+      if (status[0] === 1'b1) begin
+        if (status[30:1] !== 0)
+          fail($sformatf("BIST started %0d core cycles after the core reset reports failing macros %08h", k, status[30:1]));
+        if (value !== 32'h2)
+          fail($sformatf("BIST status register %08h after a completed run at k %0d, expected 00000002", value, k));
+        if (first_ok < 0) first_ok = k;
+        $display("start %0d core cycles after the core reset: run completed, status %08h", k, status);
+      end else begin
+        if (status !== 0) fail($sformatf("MBIST_STATUS %08h with done at 0 at k %0d", status, k));
+        lost.push_back(k);
+        if (value[0] === 1'b1) hung.push_back(k);
+        first_ok = -1;
+        $display("start %0d core cycles after the core reset: no done after %0d status reads, run flag %0d",
+                 k, polls + 1, value[0]);
+        if (k >= EARLY_START_MINIMUM)
+          fail($sformatf("BIST start %0d core cycles after the core reset, at or over the documented %0d, never completed",
+                         k, EARLY_START_MINIMUM));
+      end
+    end
+
+    // figures
+    foreach (lost[i]) lost_text = {lost_text, i == 0 ? "" : ",", $sformatf("%0d", lost[i])};
+    foreach (hung[i]) hung_text = {hung_text, i == 0 ? "" : ",", $sformatf("%0d", hung[i])};
+    $display("FIGURE bist_early_start_lost %s", lost.size() == 0 ? "none" : lost_text);
+    $display("FIGURE bist_early_start_hung %s", hung.size() == 0 ? "none" : hung_text);
+    if (first_ok < 0) $display("FIGURE bist_early_start_first_ok none");
+    else $display("FIGURE bist_early_start_first_ok %0d", first_ok);
+
+    // a hung run ends with the core reset
+    core_reset_pulse();
+    wait_cycles(20);
+  endtask
+
+  // ==========================================================================
   // Test: resets
   // ==========================================================================
 
@@ -1590,15 +1700,16 @@ module lbs_tb;
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":     test_workload();
-      "broadcast":    test_broadcast();
-      "axil":         test_axil();
-      "bist":         test_bist();
-      "bist_fault":   test_bist_fault();
-      "resets":       test_resets();
-      "random":       test_random();
-      "backpressure": test_backpressure();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "broadcast":        test_broadcast();
+      "axil":             test_axil();
+      "bist":             test_bist();
+      "bist_fault":       test_bist_fault();
+      "bist_early_start": test_bist_early_start();
+      "resets":           test_resets();
+      "random":           test_random();
+      "backpressure":     test_backpressure();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -21,6 +21,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=backpressure"
+  "+test=bist_early_start"
 )
 
 # ----------------------------------------------------------------------------
