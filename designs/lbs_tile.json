@@ -51,7 +51,8 @@
       "+test=resets +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=bist_early_start"
     ]
   },
   "spec": "doc/plan.rst",

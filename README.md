@@ -67,7 +67,7 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 ## State
 
 Closed: the specification, the protocol models (`make model`), the full RTL
-at `QUEUE_DEPTH` 16, the top-level testbench with its reference model (eleven
+at `QUEUE_DEPTH` 16, the top-level testbench with its reference model (twelve
 runs, all passing, 100% line and branch coverage, mutant bars met at both
 levels), the constraints of all four modes at both levels, scan stitching of
 both levels with the scan hand-off file written from the routed databases,
