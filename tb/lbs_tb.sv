@@ -1359,9 +1359,11 @@ module lbs_tb;
     // figures
     foreach (lost[i]) lost_text = {lost_text, i == 0 ? "" : ",", $sformatf("%0d", lost[i])};
     foreach (hung[i]) hung_text = {hung_text, i == 0 ? "" : ",", $sformatf("%0d", hung[i])};
-    $display("FIGURE bist_early_start_lost %s", lost.size() == 0 ? "none" : lost_text);
-    $display("FIGURE bist_early_start_hung %s", hung.size() == 0 ? "none" : hung_text);
-    if (first_ok < 0) $display("FIGURE bist_early_start_first_ok none");
+    $display("starts lost at k: %s", lost.size() == 0 ? "none" : lost_text);
+    $display("starts left running at k: %s", hung.size() == 0 ? "none" : hung_text);
+    $display("FIGURE bist_early_start_lost %0d", lost.size());
+    $display("FIGURE bist_early_start_hung %0d", hung.size());
+    if (first_ok < 0) $display("no start completed from some k on");
     else $display("FIGURE bist_early_start_first_ok %0d", first_ok);
 
     // a hung run ends with the core reset
