@@ -371,6 +371,21 @@ lbs_top_ECO_RUN  = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(BUIL
 $(eval $(call level_rules,lbs_tile))
 $(eval $(call level_rules,lbs_top))
 
+# Thread count of each stage. The placer, the tree and the router give
+# other results at another thread count, so every stage that makes a
+# database is pinned: the tile at 8 (run 12 routed on 8), the top at 6 up
+# to its tree and 12 for routing (run 19), the top's repair on the routed
+# database at 8 (runs 24 and 25). NUM_CORES on the command line overrides them all.
+# Private, so that a stage does not hand its count to the stages it needs.
+TILE_STAGES = canonical.rtlil synth.v floorplan.odb place.odb reports/place.txt scan.odb cts.odb \
+              route.odb eco.odb final.odb abstract/lbs_tile.lef views/lbs_tile.lef
+TOP_STAGES  = canonical.rtlil synth.v floorplan.odb place.odb reports/place.txt scan.odb cts.odb
+
+$(addprefix $(BUILD)/lbs_tile/,$(TILE_STAGES)): private NUM_CORES = 8
+$(addprefix $(BUILD)/lbs_top/,$(TOP_STAGES)):   private NUM_CORES = 6
+$(BUILD)/lbs_top/route.odb:                      private NUM_CORES = 12
+$(BUILD)/lbs_top/eco.odb $(BUILD)/lbs_top/final.odb: private NUM_CORES = 8
+
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
