@@ -1,5 +1,8 @@
 name,figure,value
 lbs_tile,bench_bist_cycles,4614
+lbs_tile,bench_bist_early_start_first_ok,2
+lbs_tile,bench_bist_early_start_hung,1
+lbs_tile,bench_bist_early_start_lost,2
 lbs_tile,bench_cycles,5069
 lbs_tile,bench_egress_cycles_per_cell,2.56
 lbs_tile,bench_workload_end_ns,4684
