@@ -20,6 +20,9 @@ lbs_tile,synth_cells,36837
 lbs_tile,timed_endpoints,89428
 lbs_tile,wire_length_um,526792
 lbs_top,bench_bist_cycles,4614
+lbs_top,bench_bist_early_start_first_ok,2
+lbs_top,bench_bist_early_start_hung,1
+lbs_top,bench_bist_early_start_lost,2
 lbs_top,bench_cycles,5069
 lbs_top,bench_egress_cycles_per_cell,2.56
 lbs_top,bench_workload_end_ns,4684
