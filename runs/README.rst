@@ -47,4 +47,8 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       076cb52 (release 1.0)
 24    top, repair, changed nets      route, stop   --       --         --      --        50          --          r21_top_eco_incremental
       routed globally again
+25    top, repair, changed nets      route         -164.4   --         +3.1    --        0           --          r22_top_eco_guides
+      cleared and made again
+26    both, rebuilt from an empty    route, stop   --       --         --      0         --          --          r23_rebuild
+      build folder
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -114,7 +114,12 @@ Integration Notes, section 10:
   and was stopped, so the stage stays as in run 22. Its marking of changed
   nets had left 1,680 of them on old guides; a trial at global route that
   makes every changed net again left none
-  (`runs/r21_top_eco_incremental.rst`).
+  (`runs/r21_top_eco_incremental.rst`). A fifth (run 25) does so in the
+  stage: its detailed route ended clean after 8 iterations, and the stage's
+  own extraction read setup -164.4 ps in func and -148.6 ps in bist and the
+  scan modes, hold +3.1 ps at SS and 645 slew pins; its sign-off was cut off
+  when the machine was replaced (`runs/r22_top_eco_guides.rst`), so run 22's
+  sign-off figures stand.
 - Top electrical and clocks (run 22): slew over 0.32 ns on 1,320 pins (worst
   0.88 ns, run 21: 1,868 pins and 1.02 ns), 29.7 fF on one hold buffer;
   clock slew 98.9 ps on one pin (run 21: 42 pins at 180 ps); port-register
@@ -165,11 +170,19 @@ of the tile's and the top's size do not fit in 47 GB of memory together.
 
 `make signoff` ran on the release commit 076cb52 end to end (run 23): the
 tile and the top SIGNOFF OPEN, and the own checks as listed in the table.
-`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4 and 14.3 minutes on clean
-clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718 and 9b8ea31
-with an empty home folder (13 steps passed each time), against an aim of
-20; the last two shared the machine with a detailed route or trial
-sessions.
+Run 26 built both levels again from an empty build folder at 694634d, with
+the thread count of every stage pinned in the Makefile: the tile came out
+as run 12 and the top, as far as it went (its first two detailed-route
+iterations), as run 19; the top's repair and sign-off were not reached in
+that session (`runs/r23_rebuild.rst`). From run 26's stage times, a build of
+both levels from an empty folder with sign-off is estimated at more than
+eight hours on the present machine; the stages are stamped by content, so a kept build folder resumes
+where the inputs changed.
+`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3 and 17.6 minutes on
+clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718,
+9b8ea31 and 694634d with an empty home folder (13 steps passed each time),
+against an aim of 20; the last three shared the machine with a detailed
+route, trial sessions or the rebuild of run 26.
 
 ## Use
 
