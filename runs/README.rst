@@ -49,6 +49,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       routed globally again
 25    top, repair, changed nets      route         -164.4   --         +3.1    --        0           --          r22_top_eco_guides
       cleared and made again
-26    both, rebuilt from an empty    route, stop   --       --         --      0         --          --          r23_rebuild
-      build folder
+26    both, rebuilt from an empty    repair,       --       --         --      0         --          --          r23_rebuild
+      build folder                   stopped
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

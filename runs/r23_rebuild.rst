@@ -47,13 +47,27 @@ Top repair ahead of the global route,     -436.8 ps and +67.6 ps  the same
 func at SS (setup, hold)                  (run 19)
 Top global route                          no overflow, 19.91%     the same
                                           (run 19)
-Top detailed route, iterations 0 and 1    28,213 and 6,891        the same
-                                          (run 19)
+Top detailed route, violations per       28,213, 6,891, 6,130,   28,213, 6,891, 6,130,
+iteration                                 687, 59, ..., 0 after   687, 59, 12, 11, 11,
+                                          nine (run 19, as        0 after nine
+                                          listed)
+Top repair, balance session at SS:        -64.6 ps, -79.4 ps; 4   the same
+func setup and hold after it; input       (run 24)
+ports buffered again
+Top repair, hold session at FF: hold in   +20.0 ps, +69.1 ps      the same
+every mode, func setup after it           (runs 22 and 24)
+Top repair, route session before its      -94.9, -47.7, -23.0 ps; the same
+global route: setup func, bist, scan      +11.4 ps; 11 added, 119
+modes; hold; cells added, resized         (run 25)
+Top repair, incremental global route:     5,804 of 59,274; none;  the same
+changed nets; changed nets beyond one     52 (run 25)
+gcell of their guides; slew pins on its
+estimate
 ========================================  ======================  ======================
 
 So, at the pinned thread counts, ``make`` on the committed files gives the
-tile of run 12 and, as far as it was followed, the top of run 19, from
-which runs 22, 24 and 25 started.
+tile of run 12, the routed top of run 19 and the repair of runs 24 and 25
+as far as it was followed.
 
 2. The tile's sign-off
 ----------------------
@@ -83,26 +97,31 @@ Global placement                     6.4 min        22.0 min
 Placement repair and detail          1.9 min        12.3 min
 Tree                                 3.0 min        13.8 min
 Global route with its repairs        18.9 min       31.2 min
-Detailed route                       66.0 min       see below
+Detailed route                       66.0 min       89.9 min
 Finishing and reports                5.3 min        --
+Repair: balance and hold sessions    --             8 and 7 min
+Repair: route session up to the      --             10 min
+detailed route
 ===================================  =============  =============
 
 The tile's detailed route shared the machine with the top's placement and
 tree and with the CI run (run 12: 52 minutes alone). The top's detailed
-route took 27.8 minutes for its first iteration and 40.1 for its second on
-12 threads, against 59 minutes for all nine in run 19; part of the first
-shared the machine with the tile's sign-off.
+route on 12 threads took 89.9 minutes against 59 in run 19 (27.8 for its
+first iteration, part of which shared the machine with the tile's
+sign-off, and 40.1 for its second).
 
 4. Not reached
 --------------
 
-At the pace of section 3 the top's detailed route, the repair on the routed
-database (89 minutes for its route session alone in run 25, on the former
-machine) and the top's sign-off (76 minutes in run 23) do not fit in one
-working session after the levels' earlier stages, so the rebuild of the top
-was not finished here: no new routed top, no top sign-off and no own check
-came out of run 26, and the figures of run 22 (sign-off) and run 25 (the
-repair stage's extraction) stand. A complete build of both levels from an
-empty folder is longer than one session on this machine; the stages are
-stamped by content, so a kept build folder resumes at the first stage
-whose inputs changed.
+The route session's detailed route (8 threads) ended its first iteration
+with 30,412 violations, as in run 25, after about 40 minutes (run 25: the
+whole route in 82.7 minutes on the former machine), and was stopped in its
+second iteration at the end of the working session. So no new routed top,
+no top sign-off and no own check came out of run 26, and the figures of
+run 22 (sign-off) and run 25 (the repair stage's extraction) stand. From
+the stage times above, a build of both levels from an empty folder with
+sign-off takes more than one working session on this machine (about 4 hours
+to the routed top, then about 2 hours for the repair and, at run 23's 76
+minutes on the former machine, over an hour for the top's sign-off). The
+stages are stamped by content, so a kept build folder resumes at the repair
+stage, whose inputs are in place.
