@@ -113,10 +113,10 @@ sign-off, and 40.1 for its second).
 4. Not reached
 --------------
 
-The route session's detailed route (8 threads) ended its first iteration
-with 30,412 violations, as in run 25, after about 40 minutes (run 25: the
-whole route in 82.7 minutes on the former machine), and was stopped in its
-second iteration at the end of the working session. So no new routed top,
+The route session's detailed route (8 threads) ended its first two
+iterations with 30,412 and 7,155 violations, as in run 25, after 39 and 52
+minutes (run 25: the whole route in 82.7 minutes on the former machine),
+and was stopped in its third iteration at the end of the working session. So no new routed top,
 no top sign-off and no own check came out of run 26, and the figures of
 run 22 (sign-off) and run 25 (the repair stage's extraction) stand. From
 the stage times above, a build of both levels from an empty folder with

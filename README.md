@@ -173,18 +173,18 @@ tile and the top SIGNOFF OPEN, and the own checks as listed in the table.
 Run 26 built both levels again from an empty build folder at 694634d, with
 the thread count of every stage pinned in the Makefile: the tile came out
 as run 12 (its sign-off with run 12's figures), the routed top as run 19,
-and the top's repair as runs 24 and 25 up to the first iteration of its
+and the top's repair as runs 24 and 25 up to the second iteration of its
 detailed route, where the run was stopped at the end of the session
 (`runs/r23_rebuild.rst`). From run 26's stage times, a build of both levels
 from an empty folder with sign-off takes more than one working session on
 the present machine; the stages are stamped by content, so a kept build
 folder resumes at the first stage whose inputs changed.
 
-`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3 and 17.6 minutes on
-clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718,
-9b8ea31 and 694634d with an empty home folder (13 steps passed each time),
-against an aim of 20; the last three shared the machine with a detailed
-route, trial sessions or the rebuild of run 26.
+`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6 and 19.9 minutes
+on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718,
+9b8ea31, 694634d and 8543803 with an empty home folder (13 steps passed each
+time), against an aim of 20; the last four shared the machine with a
+detailed route, trial sessions or the rebuild of run 26.
 
 ## Use
 
