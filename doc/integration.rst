@@ -425,7 +425,11 @@ table with the figures of the sign-off runs of the run records (run 12 for
 the tile, run 22 for the top, both run through the sign-off command again
 at commit e987ec6 and by ``make signoff`` at the release commit 076cb52 as
 run 23, with the same figures), at SS unless the table says otherwise.
-Limits are the specification's.
+Limits are the specification's. These are the figures of the databases
+that the views come from. A later repair of the top (run 29, not written
+out as views) reads setup -164.4 ps in func and -148.6 ps in the other
+modes, hold met at SS and -12.2 ps at FF, 645 slew pins, capacitance and
+port buffers met and clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

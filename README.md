@@ -50,17 +50,17 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 | Tile, every mode at SS and FF, routed | sign-off (again at e987ec6, same figures) | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 12, 7d71a37 |
 | Tile DRC, LVS, routing, equivalence, netlist simulation, crossings | sign-off | pass | run 12, 7d71a37 |
 | Tile static IR at the workload | 0.6% (the tile's share) | missed: 0.70% VDD, 0.88% VSS | run 12, 7d71a37 |
-| Top, every mode at SS and FF, routed | sign-off | missed: setup -198.3 ps at SS (149 endpoints), -53.2 ps at TT, met at FF; hold -23.3 ps at SS and -31.2 ps at FF; in the scan modes setup -104.2 ps and hold -10.7 ps (SS), removal met; clock slew 98.9 ps on one pin; slew over 0.32 ns on 1,320 pins (worst 0.88 ns); port skew met (run 21: -238.2, -16.9 and -38.5 ps, removal -128.3 ps, 42 clock pins, 1,868 pins) | run 22, e987ec6 |
-| Top static IR at the workload | 1.8% (the top's share) | missed: 1.95% VDD, 1.81% VSS (run 13: 5.78% and 12.9%) | runs 19, 21 and 22 |
-| Top equivalence, RTL match, netlist simulation, crossings, constraints, grid, power | sign-off | pass | run 22, e987ec6 |
-| Top routing, DRC, LVS | sign-off | pass: each check's own items passed (DRC on 564 drawn windows); the run still listed routing, DRC, LVS and record as failed, each only for a pending row with no miss left under it, and those rows are now removed | run 22, e987ec6 |
+| Top, every mode at SS and FF, routed | sign-off | missed: setup -164.4 ps at SS in func (103 endpoints), -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met at SS, -12.2 ps at FF (5 endpoints); removal met; clock slew 62.9 ps on 3 pins at TT against 60 ps; port-register skew met; slew over 0.32 ns on 645 pins (worst 1.129 ns); capacitance and port buffers met (run 22: setup -198.3 ps, hold -23.3 and -31.2 ps, 1,320 slew pins, 29.7 fF, `egr2_tready` unbuffered) | run 29, 680a335 (sign-off run stopped by the memory limit; these checks ended) |
+| Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.80% VSS (run 13: 5.78% and 12.9%) | runs 19, 21, 22 and 29 |
+| Top equivalence, RTL match, netlist simulation, crossings, grid, power, constraints and exceptions | sign-off | pass (constraints and exceptions in a run of those checks with the clocks) | run 29, 680a335 |
+| Top routing, DRC, LVS | sign-off | pass on run 22's database: each check's own items passed (DRC on 564 drawn windows); not run on run 29's database | run 22, e987ec6 |
 | Top goals (die area) | sign-off | pass | run 22, e987ec6 |
 | Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches at most 3.0 um from their flops; trace, hand-off file and shift simulation pass on both routed netlists | runs 12 and 22 |
 | Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 12 |
 | SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 22 |
-| Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.72% (run 19: 18.99%) | runs 12 and 22 |
+| Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.72% (run 19: 18.99%) | runs 12 and 29 |
 | Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.45% VDD, 2.58% VSS; all-BIST 2.84% VDD, 2.53% VSS (top and tile added) | runs 12 and 22 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed: setup -198.3 ps at SS in func and bist, -104.2 ps in the scan modes, met at FF; hold -17.0 ps at SS and -49.5 ps at FF in func, capture and bist, -38.3 ps at FF in shift (run 21: setup -238.2 ps, hold -170.7 ps in capture) | run 22 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed: setup -164.4 ps at SS in func, -148.6 ps in bist and the scan modes, met at FF; hold -33.4 ps at SS (func, capture, bist) and -19.6 ps (shift), -53.0 ps at FF (-41.3 ps in shift), worst on the egress ready inputs (run 22: setup -198.3 ps, hold -17.0 and -49.5 ps) | run 29 |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 22 |
 | Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views misses (setup -5.9 ps at SS; run 21: -77.8 ps), 204 ports (the AXI4-Lite side and `lite_clk_out`) have no Liberty arc | run 22 |
 
@@ -102,45 +102,39 @@ exceptions out of the scan modes (`runs/r19_top_eco_estimates.rst`). The
 open items, with their figures, stand in `signoff/pending` and in the
 Integration Notes, section 10:
 
-- Top timing (run 22): setup -198.3 ps at SS (149 endpoints) on crossbar,
-  flag, egress and BIST result stages across the strip, -53.2 ps at TT, met
-  at FF; hold -23.3 ps at SS (AXI4-Lite read data) and -31.2 ps at FF; in
-  the scan modes setup -104.2 ps (BIST results into the TAP) and hold
-  -10.7 ps; removal met. The repair reached -94.9 ps on its own estimate,
-  and the new route of every signal net cost about 100 ps on paths it had
-  not touched (run 21: 128 ps). Three attempts (runs 19, 21 and 22) have
-  missed this class. A fourth (run 24) routed globally only the nets that
-  the repair changed; its detailed route did not converge (50 violations)
-  and was stopped, so the stage stays as in run 22. Its marking of changed
-  nets had left 1,680 of them on old guides; a trial at global route that
-  makes every changed net again left none
-  (`runs/r21_top_eco_incremental.rst`). A fifth (run 25) does so in the
-  stage: its detailed route ended clean after 8 iterations, and the stage's
-  own extraction read setup -164.4 ps in func and -148.6 ps in bist and the
-  scan modes, hold +3.1 ps at SS and 645 slew pins; its sign-off was cut off
-  when the machine was replaced (`runs/r22_top_eco_guides.rst`), so run 22's
-  sign-off figures stand.
-- Top electrical and clocks (run 22): slew over 0.32 ns on 1,320 pins (worst
-  0.88 ns, run 21: 1,868 pins and 1.02 ns), 29.7 fF on one hold buffer;
-  clock slew 98.9 ps on one pin (run 21: 42 pins at 180 ps); port-register
-  skew is met.
-- `make signoff` at the release commit (run 23) ended SIGNOFF OPEN on both
-  levels; the top's routing, DRC and LVS passed. The top's recorded sign-off at
-  e987ec6 had ended SIGNOFF FAIL only on pending rows of run 21 with no
-  miss left under them, which were then removed. One port (`egr2_tready`)
-  still reaches logic with no buffer (81 in run 21): the repair's setup
-  step takes port buffers out again, as run 24 showed.
-- Top hold buffers take 18.72% of cell area against 10% (run 22), from the
+- Top timing (run 29, the rebuilt run 25 at 680a335): setup -164.4 ps at SS
+  in func (103 endpoints: BIST result registers of tile 3, second-crossbar
+  data stages, tile 0's crossbar inputs, the TAP, flag stages) and
+  -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met
+  at SS and -12.2 ps at FF (5 endpoints); removal met. Five attempts have
+  missed this class (runs 19, 21, 22, 24 and 25/29). The repair stage
+  reaches -94.9 ps on its own estimate, and routing the nets that it
+  changed costs about 70 ps on paths that it did not touch
+  (`runs/r25_top_signoff.rst`, `runs/r22_top_eco_guides.rst`).
+- Top electrical and clocks (run 29): slew over 0.32 ns on 645 pins (worst
+  1.129 ns at a wire repeater's input; run 22: 1,320 pins); capacitance and
+  port buffers met (run 22: 29.7 fF, `egr2_tready` unbuffered); clock slew
+  62.9 ps on 3 pins at TT (run 22: 98.9 ps on one pin); port-register skew
+  met.
+- The top's sign-off run of run 29 was stopped by the memory limit during
+  its DRC, beside the tile's detailed route of run 28, after the checks in
+  the table had ended; routing, LVS, DRC, the mutants and the record check
+  did not run on this database, so `runs/signoff.csv` still holds run 22's
+  top figures. `make signoff` at the release commit (run 23) ended SIGNOFF
+  OPEN on both levels; the top's routing, DRC and LVS passed there.
+- Top hold buffers take 18.72% of cell area against 10% (runs 22 and 29), from the
   per-mode hold repair with a 40 ps margin on placement parasitics; the
   repair on the routed database does not yet take out what is more than
   needed.
-- Static IR: the top reads 1.95% and 1.81% against 1.8% (runs 19 to 22), the
+- Static IR: the top reads 1.94% and 1.80% against 1.8% (runs 19 to 29), the
   tile 0.70% and 0.88% against 0.6% (run 12). At 1.25 times the higher load,
   with both levels added, the project's check is met (2.84% worst, run 22).
-- Flat timing across both routed netlists (run 22): setup -198.3 ps at SS in
-  func and bist, -104.2 ps in the scan modes; hold -17.0 ps at SS and
-  -49.5 ps at FF, worse at FF than the top alone on paths that the tile's
-  timing view does not hold.
+- Flat timing across both routed netlists (run 29): setup -164.4 ps at SS
+  in func and -148.6 ps in the other modes, met at FF; hold -33.4 ps at SS
+  and -53.0 ps at FF (-41.3 ps in shift), worst on the egress ready inputs (`egr2_tready` into
+  `egr_cells_stage_1[2]` at SS, `egr3_tready` into tile 3's egress
+  registers at FF). The top's sign-off alone reads +20.4 ps on the first of
+  these paths; the cause of the difference was not read.
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
   skew and slew on 22 pins (run 12). Its repair on the routed database met
   hold but left setup at -70 ps after rerouting (run 18).
@@ -179,6 +173,17 @@ detailed route, where the run was stopped at the end of the session
 from an empty folder with sign-off takes more than one working session on
 the present machine; the stages are stamped by content, so a kept build
 folder resumes at the first stage whose inputs changed.
+
+Runs 27 and 28 went after four of the tile's classes
+(`runs/r24_tile_grid_capture.rst`). On run 12's routed tile, M5 straps at
+2.7 um in place of 5.4 um cut the solver's drop to 0.42 times on VDD and
+0.45 times on VSS (run 27). Run 28 built the tile again with that grid, a
+hold repair of its own for the capture mode, and a 20% slew margin for
+design repair; a step that moved late clock leaves after the tree was tried
+at the tree stage and dropped, since it cost setup and hold buffers and
+left port-register skew at 91 to 97 ps. Run 28's routed tile had not been
+through sign-off at the time of writing, so these changes are not in the
+main flow.
 
 `make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6 and 19.9 minutes
 on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718,
