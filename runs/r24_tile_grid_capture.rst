@@ -113,20 +113,29 @@ registers in mind, not a repair after it.
 4. Routed result
 ----------------
 
-The tile's global route with its repairs took 49 minutes (run 12: 19). Its
+The tile's global route with its repairs took 49 minutes (run 12: 19), with no
+overflow. Its
 setup repair ended at -21.4 ps (run 12: -7.8 ps) and its hold repair at
 -14.8 ps on ``egr_tdata[169]`` from ``egr_tready`` (run 12: met), after
 1,627 hold endpoints, most of them data inputs of ``u_egress.u_rob_bank1``
-at up to -70.7 ps. The first two iterations of the detailed route ended
-with 20,557 and 3,496 violations (run 12: 16,751 and 2,326), beside the
-top's sign-off run of run 29.
+at up to -70.7 ps. The detailed route's first three iterations ended with
+20,557, 3,496 and 2,942 violations (run 12: 16,751, 2,326 and 1,504) after
+about 25, 24 and 18 minutes, beside the top's sign-off run and project
+checks of run 29 and a CI run; it was still running when this record was
+written, and the end of the working session stops it. The three changes
+are kept as ``runs/r24_tile_run28.patch`` (against commit 680a335), and the
+leaf step as ``runs/r24_tile_late_leaves.patch`` (against the first patch
+applied).
 
 5. Not checked
 --------------
 
-- The routed tile of run 28 was not yet through the sign-off command when
-  this record was written, so none of its sign-off figures is known, and
-  the three changes stay out of the main flow.
+- The routed tile of run 28 did not reach the sign-off command, so none of
+  its sign-off figures is known, and the three changes stay out of the
+  main flow. Its global route already read setup and hold on the
+  ``egr_tready`` boundary paths worse than run 12's, and more router
+  violations per iteration, which the denser M5 grid may cause; neither was
+  read further.
 - The leaf step was judged at the tree stage only, on placement parasitics.
 - The solver figures of run 27 were not compared with the sign-off's on a
   grid of 2.7 um.

@@ -181,9 +181,12 @@ Runs 27 and 28 went after four of the tile's classes
 hold repair of its own for the capture mode, and a 20% slew margin for
 design repair; a step that moved late clock leaves after the tree was tried
 at the tree stage and dropped, since it cost setup and hold buffers and
-left port-register skew at 91 to 97 ps. Run 28's routed tile had not been
-through sign-off at the time of writing, so these changes are not in the
-main flow.
+left port-register skew at 91 to 97 ps. Run 28's detailed route was still
+in its fourth iteration at the end of the session (2,942 violations after
+the third, run 12: 1,504), and its global route read the `egr_tready`
+boundary paths worse than run 12 (setup -21.4 ps, hold -14.8 ps), so these
+changes are not in the main flow; they are kept as
+`runs/r24_tile_run28.patch`.
 
 `make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6 and 19.9 minutes
 on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718,
