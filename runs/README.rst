@@ -53,7 +53,7 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       build folder                   stopped
 27    tile, M5 strap pitch trial     IR solve      --       --         --      --        --          --          r24_tile_grid_capture
       on run 12
-28    tile, M5 at 2.7 um, capture    route, stop   -21.4    --         -14.8   0         2,942       --          r24_tile_grid_capture
+28    tile, M5 at 2.7 um, capture    four checks   -20.2    -288       -25.6   0         0           --          r24_tile_grid_capture
       hold, slew margin
 29    top, run 26's repair, final    sign-off,     -164.4   -2,419     -12.2   --        0           7,658       r25_top_signoff
                                      stopped

@@ -118,24 +118,50 @@ overflow. Its
 setup repair ended at -21.4 ps (run 12: -7.8 ps) and its hold repair at
 -14.8 ps on ``egr_tdata[169]`` from ``egr_tready`` (run 12: met), after
 1,627 hold endpoints, most of them data inputs of ``u_egress.u_rob_bank1``
-at up to -70.7 ps. The detailed route's first three iterations ended with
-20,557, 3,496 and 2,942 violations (run 12: 16,751, 2,326 and 1,504) after
-about 25, 24 and 18 minutes, beside the top's sign-off run and project
-checks of run 29 and a CI run; it was still running when this record was
-written, and the end of the working session stops it. The three changes
-are kept as ``runs/r24_tile_run28.patch`` (against commit 680a335), and the
-leaf step as ``runs/r24_tile_late_leaves.patch`` (against the first patch
-applied).
+at up to -70.7 ps. The detailed route ended clean after five iterations
+(20,557, 3,496, 2,942, 106, 0; run 12: 16,751, 2,326, 1,504, 3, 0) in 80
+minutes, beside the top's sign-off run and project checks of run 29 and a
+CI run. The own measure of port-register skew read +102.4 ps on the routed
+tile (304 registers over 50 ps). ``make final-tile`` followed (the flow's own solver: 0.90% on VDD
+and 0.92% on VSS, where it read 3.46% and 3.17% on run 12).
+
+The sign-off command then ran the four open classes alone on the routed
+tile (``signoff run signoff/lbs_tile.toml --only ir,slack,clocks,electrical
+-j 8``, its own output folder; no sign-off):
+
+=====================================  ============================  ============================
+Item                                   Run 12                        Run 28
+=====================================  ============================  ============================
+Setup, func and bist, SS               -15.3 ps, 36 endpoints        -20.2 ps, 29 endpoints
+                                                                     (``u_rob_bank0.code_q`` into
+                                                                     ``bist_fail``)
+Hold, capture, FF                      -41.5 ps, 67 scan enables     -25.6 ps, 20 scan enables
+Hold, func, shift and bist, FF         -0.6 ps, 1 endpoint           -6.8 ps, 8 endpoints
+                                                                     (``egr_tready`` into
+                                                                     ``egr_tdata``)
+Slew over 0.32 ns                      22 pins at FF, 0.350 ns       7 pins, 0.351 ns at FF, on
+                                                                     the inputs of the east clock
+                                                                     leaves (``clkbuf_leaf_171``)
+Static drop                            0.70% VDD, 0.88% VSS          0.55% VDD, 0.57% VSS: met
+Port-register skew                     85.4 ps                       114.1 ps, 311 of 1,997 over
+=====================================  ============================  ============================
+
+The IR check passed on both rails (its only failure was the pending row
+left with no miss under it), and slew and capture-mode hold improved; setup
+and the functional hold on the ``egr_tready`` paths came out worse, and so
+did port-register skew, whose worst registers are the egress entries on the
+east leaves (section 3); clock-pin slew passed. The
+three changes are kept as ``runs/r24_tile_run28.patch``
+(against commit 680a335), and the leaf step as
+``runs/r24_tile_late_leaves.patch`` (against the first patch applied).
 
 5. Not checked
 --------------
 
-- The routed tile of run 28 did not reach the sign-off command, so none of
-  its sign-off figures is known, and the three changes stay out of the
-  main flow. Its global route already read setup and hold on the
-  ``egr_tready`` boundary paths worse than run 12's, and more router
-  violations per iteration, which the denser M5 grid may cause; neither was
-  read further.
+- Only four of the sign-off command's checks ran on run 28's tile; its
+  DRC, LVS, equivalence and the rest did not, and no figure was recorded.
+  Why its boundary paths and router iterations came out worse than run
+  12's was not read; the denser M5 grid is one candidate.
 - The leaf step was judged at the tree stage only, on placement parasitics.
 - The solver figures of run 27 were not compared with the sign-off's on a
   grid of 2.7 um.

@@ -181,18 +181,23 @@ Runs 27 and 28 went after four of the tile's classes
 hold repair of its own for the capture mode, and a 20% slew margin for
 design repair; a step that moved late clock leaves after the tree was tried
 at the tree stage and dropped, since it cost setup and hold buffers and
-left port-register skew at 91 to 97 ps. Run 28's detailed route was still
-in its fourth iteration at the end of the session (2,942 violations after
-the third, run 12: 1,504), and its global route read the `egr_tready`
-boundary paths worse than run 12 (setup -21.4 ps, hold -14.8 ps), so these
-changes are not in the main flow; they are kept as
-`runs/r24_tile_run28.patch`.
+left port-register skew at 91 to 97 ps. Run 28 routed clean, and four of
+the sign-off command's checks ran on it alone: static drop 0.55% on VDD and
+0.57% on VSS, under the 0.6% share (run 12: 0.70% and 0.88%); hold in
+capture -25.6 ps on 20 scan enables (run 12: -41.5 ps on 67); slew over
+0.32 ns on 7 pins, all on clock-leaf inputs (run 12: 22); but setup -20.2 ps
+(run 12: -15.3 ps) and functional hold -6.8 ps at FF on `egr_tready` (run
+12: -0.6 ps), and port-register skew 114.1 ps (run 12: 85.4 ps). The
+changes are kept as `runs/r24_tile_run28.patch`, out of
+the main flow until the rest of the tile's sign-off has read them and the
+top is built on that tile.
 
-`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6 and 19.9 minutes
-on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718,
-9b8ea31, 694634d and 8543803 with an empty home folder (13 steps passed each
-time), against an aim of 20; the last four shared the machine with a
-detailed route, trial sessions or the rebuild of run 26.
+`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9 and 20.7
+minutes on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349,
+1c12718, 9b8ea31, 694634d, 8543803 and a891b88 with an empty home folder
+(13 steps passed each time), against an aim of 20; the last five shared the
+machine with a detailed route, trial sessions, the rebuild of run 26 or
+run 28's detailed route.
 
 ## Use
 
