@@ -77,51 +77,59 @@ foreach tile $tiles {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The hardened tile has one layout, so every copy reads the same SPEF under
-# its own instance path
-set tile_spef [flat_setting LBS_FLAT_TILE_SPEF]
-set top_spef  [flat_setting LBS_FLAT_TOP_SPEF]
-set missing {}
-foreach spef [list $tile_spef $top_spef] {
-  if { $spef eq "" || ![file exists $spef] } {
-    lappend missing "'$spef'"
-  }
-}
-if { [llength $missing] } {
+# One SPEF holds the top's nets and every tile's under its instance path,
+# each net across a tile's edge joined into one
+set spef [flat_setting LBS_FLAT_SPEF]
+if { $spef eq "" || ![file exists $spef] } {
   if { !$development } {
-    flat_fail "no SPEF read, [join $missing { and }] not found"
+    flat_fail "no SPEF read, '$spef' not found"
   }
-  puts "$name: no SPEF read, [join $missing { and }] not found, wires are ideal"
+  puts "$name: no SPEF read, '$spef' not found, wires are ideal"
   lappend estimates "no SPEF read"
 } else {
-  foreach tile $tiles {
-    read_spef -path $tile $tile_spef
-  }
-  read_spef $top_spef
+  read_spef $spef
 
-  # Nets that cross a tile's edge are split between two files, so only a
-  # driver with no parasitics at all fails. The tree's dummy loads
-  # (clkload*) drive no net and have nothing to annotate.
+  # Every driver with a load must be annotated up to its last load. The
+  # tree's dummy loads (clkload*) drive no net and have nothing to annotate.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
   set listed -1
+  set partial -1
+  set section ""
+  set drivers(whole) 0
+  set drivers(partial) 0
   set unannotated 0
   set loadless 0
-  set reading 0
+  set partial_lines {}
   foreach line [split $report "\n"] {
     if { [regexp {^Found (\d+) unannotated drivers} $line -> listed] } {
-      set reading 1
+      set section whole
       continue
     }
-    if { [regexp {^Found \d+ partially unannotated drivers} $line] } {
-      set reading 0
+    if { [regexp {^Found (\d+) partially unannotated drivers} $line -> partial] } {
+      set section partial
       continue
     }
-    set pin_name [string trim $line]
-    if { $listed < 0 || !$reading || $pin_name eq "" } {
+    if { $section eq "" || [string trim $line] eq "" } {
       continue
     }
+    if { ![regexp {^( +)(\S+)$} $line -> indent pin_name] || [string length $indent] > 2 } {
+      flat_fail "unreadable line in report_parasitic_annotation: '$line'"
+    }
+
+    # A partly annotated driver is followed by its loads without parasitics
+    if { $section eq "partial" } {
+      if { [string length $indent] == 1 } {
+        incr drivers(partial)
+      }
+      if { [llength $partial_lines] < 20 } {
+        lappend partial_lines $line
+      }
+      continue
+    }
+    incr drivers(whole)
+
     # An input port always counts, as its net reaches the design
     set pin [get_pins -quiet $pin_name]
     if { [llength $pin] == 0 } {
@@ -142,12 +150,17 @@ if { [llength $missing] } {
       incr unannotated
     }
   }
-  if { $listed < 0 } {
+  if { $listed < 0 || $partial < 0 || $drivers(whole) != $listed || $drivers(partial) != $partial } {
     flat_fail "unreadable report_parasitic_annotation: '[string range $report 0 200]'"
   }
-  puts "$name: $listed drivers without parasitics, $loadless of them with no load"
-  if { $unannotated > 0 } {
-    flat_fail "$unannotated drivers with loads have no parasitics"
+  puts "$name: $listed drivers without parasitics, $loadless of them with no load;\
+        $partial drivers without parasitics to some loads"
+  if { $partial > 0 } {
+    puts "$name: drivers and loads without parasitics, first lines:"
+    puts [join $partial_lines "\n"]
+  }
+  if { $unannotated > 0 || $partial > 0 } {
+    flat_fail "$unannotated drivers with loads have no parasitics, $partial miss them to some loads"
   }
 }
 

@@ -31,6 +31,10 @@ OWN_IR_SCOPE_lbs_top        ?= lbs_tb/dut
 OWN_FLAT_MODES    ?= func shift capture bist
 OWN_FLAT_CORNERS  ?= slow fast
 
+# The flat check reads one SPEF, stitched from the two levels' files
+OWN_FLAT_FOLDER   ?= $(OWN_RESULTS)/flat
+OWN_FLAT_SPEF      = $(OWN_FLAT_FOLDER)/lbs_top.spef
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -52,7 +56,7 @@ own_ir = $(call own_run,$(1),ir_drop,ir_$(2), \
 own_flat = $(call own_run,lbs_top,flat_timing,flat_$(1)_$(2), \
              OPENROAD_EXE=$(shell command -v sta) SIGNOFF_MODE=$(1) LBS_FLAT_CORNER=$(2) \
              LBS_FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) LBS_FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) \
-             LBS_FLAT_TILE_SPEF=$(OWN_TILE_SPEF) LBS_FLAT_TOP_SPEF=$(OWN_TOP_SPEF))
+             LBS_FLAT_SPEF=$(OWN_FLAT_SPEF))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -105,8 +109,14 @@ own-ir-top: own-ir-tile
 	$(foreach load,$(OWN_IR_LOADS),$(call own_ir,lbs_top,$(load),$(OWN_TOP_DB),$(OWN_TOP_SPEF)) || status=1; ) \
 	exit $$status
 
+# A development run goes on without parasitics when the stitch fails. The
+# old stitched file goes first, so that no run reads it.
 own-flat:
 	status=0; \
+	rm -f $(OWN_FLAT_SPEF); \
+	mkdir -p $(OWN_FLAT_FOLDER); \
+	python3 $(LBS_ROOT)/flow/signoff/spef_stitch.py --top $(OWN_TOP_SPEF) --tile $(OWN_TILE_SPEF) \
+	  --tile-netlist $(OWN_TILE_NETLIST) $(OWN_FLAT_FOLDER) || [ $(OWN_DEVELOPMENT) = 1 ] || status=1; \
 	$(foreach mode,$(OWN_FLAT_MODES),$(foreach corner,$(OWN_FLAT_CORNERS), \
 	  $(call own_flat,$(mode),$(corner)) || status=1; )) \
 	exit $$status
