@@ -339,10 +339,10 @@ lbs_top_EXTRA_FINAL_INPUTS     = $(BUILD)/lbs_tile/final.gds
 lbs_top_EXTRA_FINAL_SETTINGS   = flow/lbs_top/config.mk:Finishing flow/route/final_rc.tcl
 
 # Each level's final stage takes its routed database. The tile's repair on
-# the routed database (eco-tile) is not in the main flow: in run 18 it
-# routed clean and met hold in every mode, but the reroute of the whole tile
-# left setup at -70 ps and 41 slew misses, worse than the routed tile. The
-# top's (eco-top, run 21) is.
+# the routed database (eco-tile) is not in the main flow: in run 33 it met
+# hold in every mode and the slew limit, but the nets of many loads that it
+# changed came out slower from their new routes, and setup fell to -62 ps.
+# The top's (eco-top, run 21) is.
 lbs_tile_ROUTED                = route
 lbs_top_ROUTED                 = eco
 
@@ -353,20 +353,33 @@ lbs_top_ROUTED                 = eco
 lbs_tile_ECO_SCRIPT            = flow/eco/eco.tcl
 lbs_top_ECO_SCRIPT             = flow/eco/top_eco.tcl
 lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
-lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
+lbs_top_ECO_INPUTS             = flow/eco/held_route.py flow/eco/import_routes.py \
+                                 $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
                                  $(BUILD)/lbs_tile/views/lbs_tile_fast.lib \
                                  "flow/lbs_top/config.mk:Repair on the routed database"
 
-lbs_tile_ECO_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco,LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb \
-                     LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb LBS_ECO_REPORTS=$(BUILD)/lbs_tile/reports/eco)
+TILE_ECO_REPORTS = $(BUILD)/lbs_tile/reports/eco
+lbs_tile_ECO_INPUTS = flow/eco/held_route.py flow/eco/import_routes.py
+lbs_tile_ECO_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair,LBS_ECO_PHASE=repair \
+                     LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS)) && \
+                   $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held) && \
+                   $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
+                     LBS_ECO_INPUT=$(TILE_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb) && \
+                   $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report,LBS_ECO_PHASE=report \
+                     LBS_ECO_INPUT=$(BUILD)/lbs_tile/eco.tmp.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
 
 TOP_ECO          = $(call orfs_run,lbs_top,flow/eco/top_eco.tcl,eco_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
                      LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(BUILD)/lbs_top/reports/eco \
                      LBS_SLOW_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
                      LBS_FAST_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_fast.lib)
-lbs_top_ECO_RUN  = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(BUILD)/lbs_top/reports/eco/balanced.odb) && \
-                   $(call TOP_ECO,hold,fast,$(BUILD)/lbs_top/reports/eco/balanced.odb,$(BUILD)/lbs_top/reports/eco/held.odb) && \
-                   $(call TOP_ECO,route,slow,$(BUILD)/lbs_top/reports/eco/held.odb,$(BUILD)/lbs_top/eco.tmp.odb)
+TOP_ECO_REPORTS  = $(BUILD)/lbs_top/reports/eco
+lbs_top_ECO_RUN  = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(TOP_ECO_REPORTS)/balanced.odb) && \
+                   $(call TOP_ECO,hold,fast,$(TOP_ECO_REPORTS)/balanced.odb,$(TOP_ECO_REPORTS)/hold.odb) && \
+                   $(call TOP_ECO,route,slow,$(TOP_ECO_REPORTS)/hold.odb,) && \
+                   $(call orfs_run,lbs_top,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held) && \
+                   $(call orfs_run,lbs_top,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held \
+                     LBS_ECO_INPUT=$(TOP_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_top/eco.tmp.odb) && \
+                   $(call TOP_ECO,report,slow,$(BUILD)/lbs_top/eco.tmp.odb,)
 
 $(eval $(call level_rules,lbs_tile))
 $(eval $(call level_rules,lbs_top))

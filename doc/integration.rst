@@ -392,13 +392,12 @@ and the Liberty alone and times it at SS and FF with the port constraints.
 It also compares the pins of the LEF, the Liberty and the netlist of each
 level, and fails on a copy of a view without one pin. It checks the GDS
 outlines of the top and the tiles against their LEF and runs the netlist
-BIST through the TAP on the handed-off netlists. On the views of run 22, 6
-of its 8 parts passed, the netlist BIST with all 81 cases. Timing failed at
-SS (setup -5.9 ps, hold +117.6 ps; run 21: setup -77.8 ps, run 19:
--287.6 ps); at FF setup was +192.3 ps and hold +41.0 ps. Both corners counted 204 ports without
-arcs: the
-109 ports of the ``lite_clk`` domain and the scan ports, which the gates hold
-constant in the functional mode.
+BIST through the TAP on the handed-off netlists. On the views of run 29
+(trial run 31), 6 of its 8 parts passed, the netlist BIST with all 81
+cases. Timing met setup and hold at both corners (SS: setup +5.9 ps, hold
++90.9 ps; FF: setup +193.4 ps, hold +35.0 ps), but both corners fail on
+204 ports without arcs: the 109 ports of the ``lite_clk`` domain and the
+scan ports, which the gates hold constant in the functional mode.
 
 The corners are listed in the following table. The kit's SRAM and
 register-file macros have one view, at TT, 0.70 V and 25 C. The constraints
@@ -426,10 +425,12 @@ the tile, run 22 for the top, both run through the sign-off command again
 at commit e987ec6 and by ``make signoff`` at the release commit 076cb52 as
 run 23, with the same figures), at SS unless the table says otherwise.
 Limits are the specification's. These are the figures of the databases
-that the views come from. A later repair of the top (run 29, not written
-out as views) reads setup -164.4 ps in func and -148.6 ps in the other
-modes, hold met at SS and -12.2 ps at FF, 645 slew pins, capacitance and
-port buffers met and clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``).
+that the release's views come from. The top's views were written again
+from a later repair of the top (run 29, whose whole sign-off is run 30),
+which reads setup -164.4 ps in func and -148.6 ps in the other modes, hold
+met at SS and -12.2 ps at FF, 645 slew pins, capacitance and port buffers
+met and clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``); the
+integration trial on those views is run 31.
 
 .. list-table::
    :header-rows: 1

@@ -57,4 +57,12 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       hold, slew margin
 29    top, run 26's repair, final    sign-off,     -164.4   -2,419     -12.2   --        0           7,658       r25_top_signoff
                                      stopped
+30    top, run 29's database, the    sign-off      -164.4   -2,419     -12.2   --        0           7,658       r25_top_signoff
+      whole sign-off alone
+31    top, integration trial on      trial         +5.9     --         +35.0   --        --          --          r25_top_signoff
+      run 29's views
+32    tile, held route of 200 nets   route         --       --         --      --        0           --          r27_held_route
+      on run 12
+33    tile, repair with held         route         -61.7    --         +4.9    --        0           --          r27_held_route
+      route, three passes
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

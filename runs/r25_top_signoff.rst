@@ -140,9 +140,43 @@ which the top's sign-off reads at +20.4 ps, and at FF from ``egr3_tready``
 into tile 3's egress registers. The cause of the difference on the first
 path was not read. Run 22 read hold -17.0 ps at SS and -49.5 ps at FF.
 
-6. Not checked
+6. Run 30: the whole sign-off alone
+-----------------------------------
+
+``signoff run signoff/lbs_top.toml -j 8`` then ran on the same database
+with no other large job beside it (1 h 53 min, 26.7 GB at most). Every
+check ran. Routing (6 of 6), LVS (7 of 7) and DRC (3 of 3, on 564 of the
+die's 2,816 windows) passed, as did the mutants, goals and the checks of
+sections 2 and 4; slack, electrical, clocks and IR stayed OPEN with the
+figures above, levels stayed OPEN on the tile's run, and the record check
+FAILED on two figures that run 29 moved against ``runs/signoff.csv`` (run
+22's)::
+
+    fail setup_slack_ns: -0.16436, recorded as -0.1983 (within 0.02)
+    fail wire_length_um: 2.286e+06, recorded as 2.3424e+06 (within 4.68e+04)
+    SIGNOFF FAIL lbs_top (not signed off): 24 passed; failed: record;
+      open: ir, slack, clocks, electrical, levels
+
+The run was not made with ``--record``, so ``runs/signoff.csv`` keeps run
+22's figures for the top.
+
+7. Run 31: integration trial on run 29's views
+----------------------------------------------
+
+``make views-top`` wrote the top's views from run 29's database (10
+minutes) and ``make integration`` ran on them: 6 of its 8 parts passed, as
+on run 22's views. The netlist BIST through the TAP passed all 81 cases on
+the handed-off netlists. The pins of LEF, netlist
+and the three Liberty views agree at both levels, the comparison fails on a
+copy without ``tdo`` in either view, and the GDS outlines match the LEF.
+Timing through the views met setup and hold at both corners (SS: setup
++5.9 ps, hold +90.9 ps; FF: setup +193.4 ps, hold +35.0 ps), but both
+corners still fail on the 204 block ports that have no Liberty arc (the
+``lite_clk`` domain's AXI4-Lite ports and ``lite_clk_out``, and the scan
+ports that the functional mode holds constant).
+
+8. Not checked
 --------------
 
-- The top's routing, LVS and DRC checks did not run on this database, and
-  no record of the sign-off figures was written.
-- The project checks listed in section 3 as not run.
+- The flat timing of section 5 was timed again with the stitched SPEF of
+  ``runs/r26_flat_stitch.rst`` in func only.

@@ -1,31 +1,68 @@
 # ============================================================================
 # eco.tcl
-# Timing and slew repair on the routed database
+# Timing and slew repair on the routed tile
 # ============================================================================
+
+# Two sessions, as LBS_ECO_PHASE names them:
+#
+#   repair  extraction, repair, legalization, a global route of the nets
+#           that the repair changed, and the held route's inputs
+#   report  extraction and reports of the database that import_routes.py
+#           wrote after the held route
+#
+# Only the changed nets are routed again (held_route.py). Run 18 routed the
+# whole tile again from its guides, and the new wires of nets that the
+# repair never touched cost 70 ps of setup.
 
 source $::env(LBS_ROOT)/flow/scripts/load_level.tcl
 source $::env(LBS_ROOT)/flow/common/mode_repair.tcl
+source $::env(LBS_ROOT)/flow/eco/eco_common.tcl
+set phase $::env(LBS_ECO_PHASE)
+set reports $::env(LBS_ECO_REPORTS)
+file mkdir $reports
 lbs_load $::env(LBS_ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source_env_var_if_exists FASTROUTE_TCL
 set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set functional_mode $::env(SIGNOFF_MODE)
 set modes [list func bist shift capture]
-set reports $::env(LBS_ECO_REPORTS)
-file mkdir $reports
-
-# ----------------------------------------------------------------------------
-# Extraction and reports
-# ----------------------------------------------------------------------------
-
-source $::env(LBS_ROOT)/flow/eco/eco_common.tcl
-
+set ::env(SDC_FILE) $::env(LBS_SDC_FILE)
 define_process_corner -ext_model_index 0 X
+
+# ----------------------------------------------------------------------------
+# Report session
+# ----------------------------------------------------------------------------
+
+if { $phase eq "report" } {
+  lbs_read_mode $functional_mode
+  eco_extract after
+  eco_report after
+  set antenna_nets [check_antennas -report_file $reports/antennas.rpt]
+  if { $antenna_nets > 0 } {
+    utl::warn FLW 988 "$antenna_nets nets break the antenna rules, see $reports/antennas.rpt"
+  }
+  exit
+}
+if { $phase ne "repair" } {
+  utl::error FLW 955 "LBS_ECO_PHASE is '$phase', not repair or report"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The repair rates each net that it adds as bare pins (EST-0027), since
+# the placement estimate read ahead of the extraction, as the top's repair
+# does, stops insert_buffer here with two corners loaded (EST-0104)
+remove_fillers
+lbs_read_mode $functional_mode
 eco_extract before
 eco_report before
 
+eco_write_signatures $reports/routed_nets.txt
 set placed [eco_snapshot]
 
 # ----------------------------------------------------------------------------
@@ -36,14 +73,11 @@ set placed [eco_snapshot]
 set setup_margin 5
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 
-remove_fillers
-global_route -start_incremental
-
 # Buffered nets of many loads
-# Repair rates every wire that it adds without parasitics (EST-0027), so a
-# buffer whose loads break the slew limit on the extracted wires is split
-# by hand. Its twin is driven from the buffer's own input net, placed among
-# the loads farther from the buffer, and takes those loads over.
+# Repair rates every wire that it adds without parasitics, so a buffer
+# whose loads break the slew limit on the extracted wires is split by hand.
+# Its twin is driven from the buffer's own input net, placed among the
+# loads farther from the buffer, and takes those loads over.
 set split_fanout 16
 set split_nets {}
 foreach name [eco_slew_pins $reports/repair_slew.rpt] {
@@ -129,8 +163,11 @@ foreach name [eco_slew_pins $reports/resize_slew.rpt] {
   }
 }
 
+# A pin swap moves a connection to another pin and so routes the whole net
+# again. In run 33 swaps on the loads of net8061 (35 loads) gave it a new
+# route whose wire to one load took 100 ps, so the repair swaps no pins.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
 
 lbs_repair_hold_modes $modes $setup_margin $hold_margin $::env(LBS_MAX_BUFFER_PERCENT) \
   BUFx2_ASAP7_75t_R
@@ -138,50 +175,12 @@ lbs_read_mode $functional_mode
 
 # Only new and resized cells move in legalization
 eco_legalize $placed
-
-global_route -end_incremental
+eco_report repaired
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Global route of the changed nets
 # ----------------------------------------------------------------------------
 
-# Every net keeps its guides in the database, and the router routes each
-# net that has them. A wire left in place then stands in the way of its
-# own new route, which gave 1.3 to 2.1 million violations in run 12, so
-# every signal wire is destroyed and the whole tile is routed again from
-# the guides.
-set unguided {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-       && [llength [$net getGuides]] == 0 } {
-    lappend unguided [$net getName]
-  }
-}
-if { [llength $unguided] > 0 } {
-  utl::error FLW 981 "[llength $unguided] nets have no guides, such as [lrange $unguided 0 4]"
-}
-
-eco_detailed_route
-
-# Antenna diodes would need a second route of the whole tile, so the
-# check only reports here
-set antenna_nets [check_antennas -report_file $reports/antennas.rpt]
-if { $antenna_nets > 0 } {
-  utl::warn FLW 988 "$antenna_nets nets break the antenna rules, see $reports/antennas.rpt"
-}
-
-filler_placement $::env(FILL_CELLS)
-source $::env(LBS_ROOT)/flow/common/supplies.tcl
-
-# The router's patches live only in the routed wires, and extraction
-# drops them (run 21 lost them so and failed DRC and LVS), so the
-# database is written before the closing extraction
-write_db $::env(LBS_ECO_OUTPUT)
-eco_extract after
-eco_report after
+set changed [eco_route_changed_globally $reports/routed_nets.txt]
+write_db $reports/repaired.odb
+eco_write_held $changed $reports/held

@@ -1,0 +1,136 @@
+# ============================================================================
+# import_routes.py
+# Routes of the changed nets back into the repaired database
+# ============================================================================
+
+# Reads routed.def, changed.txt and routed_nets.txt from the folder
+# LBS_ECO_HELD and the repaired database LBS_ECO_INPUT, and writes
+# LBS_ECO_OUTPUT. Every other net keeps the wires that it had.
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def fail(message):
+    print("import_routes: FAIL, " + message)
+    sys.exit(1)
+
+
+def read_routes(path, names):
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        fail("no NETS section in " + path)
+    routes = {}
+    for entry in text[start:end].split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0]
+        if name in names:
+            at = entry.find("+ ROUTED")
+            routes[name] = entry[at + len("+ ROUTED"):].rstrip().rstrip(";") if at >= 0 else ""
+    return routes
+
+
+# DEF routing statements: a layer, then points, vias and patches, and NEW
+# before the next path. A point's '*' repeats the coordinate before it.
+def encode(net, route):
+    block = net.getBlock()
+    tech = block.getTech()
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    tokens = re.findall(r"\(|\)|[^\s()]+", route)
+    index = 0
+    x = y = None
+    while index < len(tokens):
+        if tokens[index] == "NEW":
+            index += 1
+        layer = tech.findLayer(tokens[index])
+        if layer is None:
+            fail("net %s: layer expected, read '%s'" % (net.getName(), tokens[index]))
+        encoder.newPath(layer, "ROUTED")
+        index += 1
+        while index < len(tokens) and tokens[index] != "NEW":
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                if len(values) == 3:
+                    encoder.addPoint(x, y, int(values[2]))
+                elif len(values) == 2:
+                    encoder.addPoint(x, y)
+                else:
+                    fail("net %s: unread point %s" % (net.getName(), values))
+                index = close + 1
+            elif token == "RECT":
+                if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    fail("net %s: unread patch" % net.getName())
+                encoder.addRect(*[int(value) for value in tokens[index + 2:index + 6]])
+                index += 7
+            elif tech.findVia(token) is not None:
+                encoder.addTechVia(tech.findVia(token))
+                index += 1
+            elif block.findVia(token) is not None:
+                encoder.addVia(block.findVia(token))
+                index += 1
+            else:
+                fail("net %s: unread routing word '%s'" % (net.getName(), token))
+    encoder.end()
+
+
+directory = os.environ["LBS_ECO_HELD"]
+source = os.environ["LBS_ECO_INPUT"]
+target = os.environ["LBS_ECO_OUTPUT"]
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+
+# Vias that the router made in the scratch session
+scratch = odb.dbDatabase.create()
+for lef in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split():
+    odb.read_lef(scratch, lef)
+odb.read_def(scratch.getTech(), os.path.join(directory, "routed.def"))
+added_vias = 0
+for via in scratch.getChip().getBlock().getVias():
+    if block.findVia(via.getName()) is None:
+        odb.dbVia.copy(block, via)
+        added_vias += 1
+
+# The changed nets, and the held nets that the held route released
+changed = set(line.strip() for line in open(os.path.join(directory, "changed.txt")) if line.strip())
+routed = [line.strip() for line in open(os.path.join(directory, "routed_nets.txt")) if line.strip()]
+if not changed <= set(routed):
+    fail("%d changed nets missing from routed_nets.txt" % len(changed - set(routed)))
+routes = read_routes(os.path.join(directory, "routed.def"), set(routed))
+lengths = {net.getName(): net.getWire().length() for net in block.getNets()
+           if net.getWire() is not None and net.getName() not in routes}
+for name in routed:
+    net = block.findNet(name)
+    if net is None:
+        fail("routed net %s not in %s" % (name, source))
+    if name in changed and net.getWire() is not None:
+        fail("changed net %s still has a wire" % name)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if routes.get(name):
+        encode(net, routes[name])
+    elif net.getITermCount() + net.getBTermCount() > 1:
+        fail("net %s has no route in routed.def" % name)
+
+kept = sum(1 for net in block.getNets() if net.getName() in lengths and net.getWire() is not None
+           and net.getWire().length() == lengths[net.getName()])
+if kept != len(lengths):
+    fail("%d of %d unchanged nets lost or changed their wires" % (len(lengths) - kept, len(lengths)))
+print("import_routes: %d changed and %d released nets routed, %d vias added, %d other nets unchanged"
+      % (len(changed), len(routed) - len(changed), added_vias, kept))
+
+design.evalTclString("filler_placement $::env(FILL_CELLS)")
+design.evalTclString("source $::env(LBS_ROOT)/flow/common/supplies.tcl")
+design.writeDb(target)

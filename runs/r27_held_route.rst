@@ -1,0 +1,144 @@
+.. ============================================================================
+.. r27_held_route.rst
+.. Held route of the changed nets, and the tile's repair
+.. ============================================================================
+
+==========================================================
+Runs 32 and 33: Held Route of the Changed Nets
+==========================================================
+
+Every repair on a routed database so far lost its gain in the route that
+followed it. The detailed router routes every net that has guides, so runs
+18 (tile) and 25 (top) destroyed every signal wire and routed the whole
+level again from its guides, and the new wires of nets that the repair had
+never touched cost about 70 ps of setup at both levels. This record finds a
+way to route only the changed nets, and applies it to the tile.
+
+1. Method
+---------
+
+``flow/eco/held_route.py`` runs in a scratch session read from the
+repaired database as DEF. Every signal net that the repair did not change
+becomes a special net, its routed segments and vias written as fixed
+special wires, and its regular wire is removed. Only the changed nets keep
+guides (``read_guides``), so the detailed router routes them alone, around
+wires that it cannot move. ``flow/eco/import_routes.py`` then encodes the
+changed nets' routes from the scratch DEF into the repaired database, whose
+other wires were never written or read again, and checks that every
+unchanged net still has its wire at its old length. The DEF writer gives a
+soft placement blockage a PARTIAL too, which the DEF reader refuses
+(DEFPARS-6543), so the blockages are written as partial ones. Python's
+``dbWireDecoder.getRect`` takes output arguments that the binding can't
+pass, so the routes are read back from the DEF text, not from the scratch
+database.
+
+A held wire can stand where a changed net must go. A round that ends with
+violations (at most 8 iterations) releases the held nets that the report
+names, and a new session routes those too.
+
+2. Run 32: trial on run 12's tile
+---------------------------------
+
+On run 12's routed tile without its fill, the wires of 200 randomly chosen
+nets of 2 to 5 pins were removed, and the remaining 48,765 signal nets were
+held as 958,802 special shapes (5 s). With 8 threads, pin access took
+about 2 minutes and the route 16 minutes in all (15.5 GB at most)::
+
+    [INFO DRT-0199]   Number of violations = 80.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+After the import, all 48,765 other nets had their wires at their old
+lengths, and the DEF of the 200 nets written from the repaired database
+equalled the scratch session's line for line. A first attempt that left
+the thread count at its default ran pin access on one thread and was
+stopped.
+
+3. Run 33: the tile's repair, first pass
+----------------------------------------
+
+``make eco-tile`` ran ``flow/eco/eco.tcl`` on run 12's routed tile (8
+threads): the split of ``net8782``, stronger port buffers, design repair,
+setup repair and hold repair in every mode, then the global route of the
+changed nets and the held route. 539 of 49,207 signal nets changed. The
+first round left 17 shorts on M2 between new nets and held ones (495, 91,
+66, 28, 27, 27, 17, 17 violations, 25 minutes); the second round released
+those 17 held nets and routed 556 nets clean (13 minutes). The import took
+10 s.
+
+The stage's timer, on the extraction after the route:
+
+===========================  ===========  ===========  ===========
+Figure                       Run 12       Repaired,    Routed
+                                          not routed
+===========================  ===========  ===========  ===========
+Setup, func and bist, SS     -14.8 ps     +7.7 ps      -59.8 ps
+Hold, func and bist, FF      -0.7 ps      +10.0 ps     +4.9 ps
+Hold, capture, FF            -41.7 ps     +10.0 ps     +4.9 ps
+Hold, shift, FF              +2.8 ps      +10.0 ps     +4.9 ps
+Pins over the slew limit     25           0            0
+===========================  ===========  ===========  ===========
+
+Hold and slew held through the route, but setup fell on six paths from
+``egr_tready``, all through ``net8061`` (``place8062``, a BUFx10 with 35
+loads). The setup repair had swapped input pins on five of its loads, so
+the net counted as changed and was routed again around held wires, and its
+new wire to ``_43064_`` took about 100 ps, although its total length rose
+by only 3%. Two changes followed:
+
+- A threshold-voltage swap no longer counts as a change. The L, R and SL
+  libraries draw every cell's pins alike (their LEF macros differ only in
+  the implant layers).
+- The setup repair swaps no pins (``-skip_pin_swap``), at both levels.
+
+The first try of the second round left the released nets' old wires in
+place and stopped on DRT-0206 (checkConnectivity); a released net now loses
+them before its new route.
+
+4. Run 33: the tile's repair, second and third passes
+-----------------------------------------------------
+
+The second pass (pin swaps off, threshold-voltage swaps not counted)
+changed 484 nets. The first round left 16 shorts (368, 74, 58, 26, 24, 24,
+16, 16 violations, 21 minutes), the second routed 500 nets clean (13
+minutes), and setup came out at -62.1 ps on the same paths: the setup
+repair had upsized ``place8062`` to a BUFx12f, so ``net8061`` changed
+again. A third pass kept the old guides of a net whose cells were only
+resized in place (4 nets), but legalization had moved ``place8062`` by
+2 um, so ``net8061`` was routed from new guides once more (-61.7 ps).
+
+The tile's figures on the stage's timer, after the route:
+
+===========================  ===========  ===========  ===========
+Figure                       Run 12       Pass 2       Pass 3
+===========================  ===========  ===========  ===========
+Changed nets                 --           484          484
+Setup, func and bist, SS     -14.8 ps     -62.1 ps     -61.7 ps
+Hold, every mode, FF         -41.7 ps     +4.7 ps      +4.9 ps
+Pins over the slew limit     25           0            0
+Stage time                   --           47 min       47 min
+===========================  ===========  ===========  ===========
+
+On ``net8061``, the slew at ``_43052_/C`` rose from 65.7 ps to 160.8 ps
+and its wire delay from 15.0 ps to 53.2 ps, with the same loads and a
+wire only 3% longer. A net of many loads that is routed again among held
+wires gets worse tracks than it had in the full route. The repair rates
+such a net by its old extraction, so it does not see the loss.
+
+The routed tile therefore stays out of the main flow (``lbs_tile_ROUTED``
+stays ``route``). A next pass would keep the repair off the drivers and
+loads of nets with 16 loads or more, so that no such net is routed again,
+or release the held nets along a changed net of many loads.
+
+5. Not checked
+--------------
+
+- The sign-off command did not read the repaired tiles; their figures are
+  the stage's own timer on its extraction.
+- The first round's limit of 8 iterations was taken from pass 1, whose
+  count stopped falling after the sixth; no other limit was tried.
+- The tile's stage was not run again with the repair kept off nets of many
+  loads.

@@ -50,19 +50,19 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 | Tile, every mode at SS and FF, routed | sign-off (again at e987ec6, same figures) | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 12, 7d71a37 |
 | Tile DRC, LVS, routing, equivalence, netlist simulation, crossings | sign-off | pass | run 12, 7d71a37 |
 | Tile static IR at the workload | 0.6% (the tile's share) | missed: 0.70% VDD, 0.88% VSS | run 12, 7d71a37 |
-| Top, every mode at SS and FF, routed | sign-off | missed: setup -164.4 ps at SS in func (103 endpoints), -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met at SS, -12.2 ps at FF (5 endpoints); removal met; clock slew 62.9 ps on 3 pins at TT against 60 ps; port-register skew met; slew over 0.32 ns on 645 pins (worst 1.129 ns); capacitance and port buffers met (run 22: setup -198.3 ps, hold -23.3 and -31.2 ps, 1,320 slew pins, 29.7 fF, `egr2_tready` unbuffered) | run 29, 680a335 (sign-off run stopped by the memory limit; these checks ended) |
+| Top, every mode at SS and FF, routed | sign-off | missed: setup -164.4 ps at SS in func (103 endpoints), -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met at SS, -12.2 ps at FF (5 endpoints); removal met; clock slew 62.9 ps on 3 pins at TT against 60 ps; port-register skew met; slew over 0.32 ns on 645 pins (worst 1.129 ns); capacitance and port buffers met (run 22: setup -198.3 ps, hold -23.3 and -31.2 ps, 1,320 slew pins, 29.7 fF, `egr2_tready` unbuffered) | run 29 at 680a335; its whole sign-off run 30 at 129be5a gave the same figures |
 | Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.80% VSS (run 13: 5.78% and 12.9%) | runs 19, 21, 22 and 29 |
 | Top equivalence, RTL match, netlist simulation, crossings, grid, power, constraints and exceptions | sign-off | pass (constraints and exceptions in a run of those checks with the clocks) | run 29, 680a335 |
-| Top routing, DRC, LVS | sign-off | pass on run 22's database: each check's own items passed (DRC on 564 drawn windows); not run on run 29's database | run 22, e987ec6 |
+| Top routing, DRC, LVS | sign-off | pass: each check's own items passed (DRC on 564 drawn windows) | run 30 (run 29's database), 129be5a |
 | Top goals (die area) | sign-off | pass | run 22, e987ec6 |
 | Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches at most 3.0 um from their flops; trace, hand-off file and shift simulation pass on both routed netlists | runs 12 and 22 |
 | Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 12 |
 | SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 22 |
 | Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.72% (run 19: 18.99%) | runs 12 and 29 |
 | Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.45% VDD, 2.58% VSS; all-BIST 2.84% VDD, 2.53% VSS (top and tile added) | runs 12 and 22 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed: setup -164.4 ps at SS in func, -148.6 ps in bist and the scan modes, met at FF; hold -33.4 ps at SS (func, capture, bist) and -19.6 ps (shift), -53.0 ps at FF (-41.3 ps in shift), worst on the egress ready inputs (run 22: setup -198.3 ps, hold -17.0 and -49.5 ps) | run 29 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed: with one SPEF stitched from both levels, func: setup -331.1 ps at SS (through the top's 11.1 kOhm net `net30389`) and -21.0 ps at FF, hold -24.0 ps at SS and -37.0 ps at FF; the other modes were timed with the two SPEF files apart, which lost the wire of every net across a tile's edge (setup -148.6 ps at SS, hold -41.3 ps at FF in shift) | run 29's netlists, `runs/r26_flat_stitch.rst` |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 22 |
-| Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views misses (setup -5.9 ps at SS; run 21: -77.8 ps), 204 ports (the AXI4-Lite side and `lite_clk_out`) have no Liberty arc | run 22 |
+| Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views meets setup and hold at SS and FF (setup +5.9 ps at SS), but 204 ports (the AXI4-Lite side, `lite_clk_out` and the scan ports) have no Liberty arc | run 31 (run 29's views) |
 
 ## State
 
@@ -116,12 +116,12 @@ Integration Notes, section 10:
   port buffers met (run 22: 29.7 fF, `egr2_tready` unbuffered); clock slew
   62.9 ps on 3 pins at TT (run 22: 98.9 ps on one pin); port-register skew
   met.
-- The top's sign-off run of run 29 was stopped by the memory limit during
-  its DRC, beside the tile's detailed route of run 28, after the checks in
-  the table had ended; routing, LVS, DRC, the mutants and the record check
-  did not run on this database, so `runs/signoff.csv` still holds run 22's
-  top figures. `make signoff` at the release commit (run 23) ended SIGNOFF
-  OPEN on both levels; the top's routing, DRC and LVS passed there.
+- Run 30 ran the top's whole sign-off on run 29's database alone (1 h
+  53 min, 26.7 GB at most): routing, LVS and DRC passed, the open items
+  kept run 29's figures, and the record check failed on two figures that
+  run 29 moved (setup slack and wire length), since the run was not made
+  with `--record` and `runs/signoff.csv` still holds run 22's top figures
+  (`runs/r25_top_signoff.rst`).
 - Top hold buffers take 18.72% of cell area against 10% (runs 22 and 29), from the
   per-mode hold repair with a 40 ps margin on placement parasitics; the
   repair on the routed database does not yet take out what is more than
@@ -191,6 +191,31 @@ capture -25.6 ps on 20 scan enables (run 12: -41.5 ps on 67); slew over
 changes are kept as `runs/r24_tile_run28.patch`, out of
 the main flow until the rest of the tile's sign-off has read them and the
 top is built on that tile.
+
+Runs 32 and 33 (`runs/r27_held_route.rst`) changed how a repair on a
+routed database is routed. Every earlier repair routed the whole level
+again from its guides after the repair, which cost about 70 ps of setup
+at both levels on nets that the repair never touched. The repair stages
+now route only the nets that they changed (`flow/eco/held_route.py`): in a
+scratch session every other signal net is held as fixed special wires, the
+changed nets are routed around them, and their routes are carried back
+into the repaired database (`flow/eco/import_routes.py`), whose other
+wires stay as they were. On 200 nets of run 12's tile this routed clean in
+16 minutes with every other wire unchanged. The tile's repair with it met
+hold in every mode (+4.9 ps at FF, capture included) and the slew limit,
+but the few nets of many loads that the repair changed (`net8061`, 35
+loads) came out slower from their new routes, and setup fell to -62 ps, so
+the tile's repair stays out of the main flow. The top's repair stage uses
+the held route since this commit; the top's database of runs 29 and 30 was
+made by the stage of commit 680a335, which routed every net again.
+
+The flat timing check now reads one SPEF stitched from both levels
+(`flow/signoff/spef_stitch.py`, `runs/r26_flat_stitch.rst`). With the two
+files read apart, the 6,732 nets across a tile's edge had lost their wire
+delay. Against the top's own sign-off, flat timing also counts the port
+budgets from a register nearer the mean of all registers, tiles included,
+and the on-chip variation inside the tile, which the tile's Liberty view
+leaves out (about 17 ps at its pins).
 
 `make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9 and 20.7
 minutes on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349,
