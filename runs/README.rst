@@ -65,4 +65,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       on run 12
 33    tile, repair with held         route         -61.7    --         +4.9    --        0           --          r27_held_route
       route, three passes
+34    top, repair with held route    route,        --       --         --      --        4,008       --          r27_held_route
+                                     running
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

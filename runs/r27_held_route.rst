@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==========================================================
-Runs 32 and 33: Held Route of the Changed Nets
+Runs 32 to 34: Held Route of the Changed Nets
 ==========================================================
 
 Every repair on a routed database so far lost its gain in the route that
@@ -133,7 +133,33 @@ stays ``route``). A next pass would keep the repair off the drivers and
 loads of nets with 16 loads or more, so that no such net is routed again,
 or release the held nets along a changed net of many loads.
 
-5. Not checked
+5. Run 34: the top's repair with the held route
+-----------------------------------------------
+
+``make eco-top`` ran the top's stage with the held route on run 19's
+routed top and run 12's tile views (8 threads, beside the tile's third
+pass and a CI run). The three repair sessions took 29 minutes and ended
+where runs 25 and 29 ended on the stage's own timer (setup -94.9 ps in
+func at SS, hold +11.4 ps). 5,507 of 59,274 signal nets changed, 400 of
+them with resized cells only, and 53,760 nets were held as 1,136,583
+special shapes. The held route's first round then ran at 10 to 20 minutes
+an iteration, 20 GB at most::
+
+    [INFO DRT-0199]   Number of violations = 13676.
+    [INFO DRT-0199]   Number of violations = 4743.
+    [INFO DRT-0199]   Number of violations = 4008.
+
+The full detailed route of the same top (run 25) took about 17 minutes an
+iteration and ended clean after eight. The run was still in its first
+round when these records were written; its result on the top is not
+known, and the database of runs 29 and 30 stays the top's.
+
+Most of a round's early violations lie at new cells under held wires. A
+next try would release, before the first round, every held net whose
+wires cross the pins of a new or moved cell, rather than waiting for the
+router to name them.
+
+6. Not checked
 --------------
 
 - The sign-off command did not read the repaired tiles; their figures are

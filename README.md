@@ -206,8 +206,11 @@ hold in every mode (+4.9 ps at FF, capture included) and the slew limit,
 but the few nets of many loads that the repair changed (`net8061`, 35
 loads) came out slower from their new routes, and setup fell to -62 ps, so
 the tile's repair stays out of the main flow. The top's repair stage uses
-the held route since this commit; the top's database of runs 29 and 30 was
-made by the stage of commit 680a335, which routed every net again.
+the held route since commit be4c940 (run 34: 5,507 changed nets, 13,676
+violations after the first iteration and 4,008 after the third, about 15
+minutes an iteration, still running when this was written); the top's
+database of runs 29 and 30 was made by the stage of commit 680a335, which
+routed every net again.
 
 The flat timing check now reads one SPEF stitched from both levels
 (`flow/signoff/spef_stitch.py`, `runs/r26_flat_stitch.rst`). With the two
@@ -217,12 +220,12 @@ budgets from a register nearer the mean of all registers, tiles included,
 and the on-chip variation inside the tile, which the tile's Liberty view
 leaves out (about 17 ps at its pins).
 
-`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9 and 20.7
-minutes on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349,
-1c12718, 9b8ea31, 694634d, 8543803 and a891b88 with an empty home folder
-(13 steps passed each time), against an aim of 20; the last five shared the
-machine with a detailed route, trial sessions, the rebuild of run 26 or
-run 28's detailed route.
+`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9, 20.7 and
+19.5 minutes on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349,
+1c12718, 9b8ea31, 694634d, 8543803, a891b88 and be4c940 with an empty home
+folder (13 steps passed each time), against an aim of 20; the last six
+shared the machine with a detailed route, trial sessions, the rebuild of
+run 26, run 28's detailed route or run 34's held route.
 
 ## Use
 
