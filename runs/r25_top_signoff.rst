@@ -178,5 +178,6 @@ ports that the functional mode holds constant).
 8. Not checked
 --------------
 
-- The flat timing of section 5 was timed again with the stitched SPEF of
-  ``runs/r26_flat_stitch.rst`` in func only.
+- The flat timing of section 5 was timed again with the stitched SPEF in
+  every mode (``runs/r26_flat_stitch.rst``); the table above keeps the
+  figures of the split SPEF files.

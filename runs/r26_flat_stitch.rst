@@ -87,11 +87,24 @@ wire reads 11.1 kOhm and about 390 ps of Elmore delay; the split files had
 hidden it. The top's own sign-off counts that wire up to the tile pin, and
 the tile's view counts no derate behind it.
 
-3. Not done
+3. Every mode
+-------------
+
+``make own-flat`` then timed every mode at SS and FF with the stitched
+SPEF (2 threads a session):
+
+========  ===============================  ===============================
+Mode      SS: setup, hold                  FF: setup, hold
+========  ===============================  ===============================
+func      -331.1 ps, -24.0 ps              -21.0 ps, -37.0 ps
+bist      -331.1 ps, -24.0 ps              -21.0 ps, -37.0 ps
+shift     -148.6 ps, -14.8 ps              +83.1 ps, -25.5 ps
+capture   -148.6 ps, -24.0 ps              +83.1 ps, -37.0 ps
+========  ===============================  ===============================
+
+4. Not done
 -----------
 
-- Only func was timed again with the stitched SPEF; the other modes keep
-  their figures from the split files until the next ``make own-flat``.
 - The reference of the port budgets still differs between the two
   timings. The flat check keeps the constraints' own choice over all
   registers.

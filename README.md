@@ -60,7 +60,7 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 | SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 22 |
 | Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.72% (run 19: 18.99%) | runs 12 and 29 |
 | Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.45% VDD, 2.58% VSS; all-BIST 2.84% VDD, 2.53% VSS (top and tile added) | runs 12 and 22 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed: with one SPEF stitched from both levels, func: setup -331.1 ps at SS (through the top's 11.1 kOhm net `net30389`) and -21.0 ps at FF, hold -24.0 ps at SS and -37.0 ps at FF; the other modes were timed with the two SPEF files apart, which lost the wire of every net across a tile's edge (setup -148.6 ps at SS, hold -41.3 ps at FF in shift) | run 29's netlists, `runs/r26_flat_stitch.rst` |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -331.1 ps at SS in func and bist (through the top's 11.1 kOhm net `net30389`), -148.6 ps in shift and capture, -21.0 ps at FF in func and bist; hold -24.0 ps at SS and -37.0 ps at FF (-25.5 ps in shift) | run 29's netlists, `runs/r26_flat_stitch.rst` |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 22 |
 | Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views meets setup and hold at SS and FF (setup +5.9 ps at SS), but 204 ports (the AXI4-Lite side, `lite_clk_out` and the scan ports) have no Liberty arc | run 31 (run 29's views) |
 
@@ -129,15 +129,17 @@ Integration Notes, section 10:
 - Static IR: the top reads 1.94% and 1.80% against 1.8% (runs 19 to 29), the
   tile 0.70% and 0.88% against 0.6% (run 12). At 1.25 times the higher load,
   with both levels added, the project's check is met (2.84% worst, run 22).
-- Flat timing across both routed netlists (run 29): setup -164.4 ps at SS
-  in func and -148.6 ps in the other modes, met at FF; hold -33.4 ps at SS
-  and -53.0 ps at FF (-41.3 ps in shift), worst on the egress ready inputs (`egr2_tready` into
-  `egr_cells_stage_1[2]` at SS, `egr3_tready` into tile 3's egress
-  registers at FF). The top's sign-off alone reads +20.4 ps on the first of
-  these paths; the cause of the difference was not read.
+- Flat timing across both routed netlists of run 29, with one SPEF
+  stitched from both levels: setup -331.1 ps at SS in func and bist (the
+  top's net `net30389` into tile 0 carries about 390 ps of wire) and
+  -148.6 ps in the scan modes, -21.0 ps at FF; hold -24.0 ps at SS and
+  -37.0 ps at FF, worst on the egress ready inputs. Against the top's own
+  sign-off, the port budgets count from another register and the tile's
+  derates are seen (`runs/r26_flat_stitch.rst`).
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
   skew and slew on 22 pins (run 12). Its repair on the routed database met
-  hold but left setup at -70 ps after rerouting (run 18).
+  hold and slew but left setup at -70 ps after rerouting the whole tile (run
+  18) and at -62 ps after rerouting only the changed nets (run 33).
 - The integration trial's timing through the Liberty views misses setup by
   5.9 ps at SS, and 204 ports of the AXI4-Lite side have no Liberty arc.
 - The memory BIST misses some couplings inside a word (design review C1),
