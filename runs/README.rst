@@ -63,8 +63,8 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       run 29's views
 32    tile, held route of 200 nets   route         --       --         --      --        0           --          r27_held_route
       on run 12
-33    tile, repair with held         route         -61.7    --         +4.9    --        0           --          r27_held_route
-      route, three passes
-34    top, repair with held route    route,        --       --         --      --        4,008       --          r27_held_route
-                                     running
+33    tile, repair with held         route         -64.8    --         +4.7    --        0           --          r27_held_route
+      route, five passes
+34    top, repair with held route    route,        --       --         --      --        475         --          r27_held_route
+                                     stopped
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

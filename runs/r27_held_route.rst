@@ -129,9 +129,26 @@ wires gets worse tracks than it had in the full route. The repair rates
 such a net by its old extraction, so it does not see the loss.
 
 The routed tile therefore stays out of the main flow (``lbs_tile_ROUTED``
-stays ``route``). A next pass would keep the repair off the drivers and
-loads of nets with 16 loads or more, so that no such net is routed again,
-or release the held nets along a changed net of many loads.
+stays ``route``).
+
+Pass 4 changed the held route in two ways, both to save rounds: held nets
+whose M1, V1 or M2 shapes lie on a pin of a new, moved or resized cell are
+routed with the changed nets from the start, and a round that ends with
+violations hands only the nets that they name to the next round, which
+reads the last round's routes and holds all other nets. On the tile, 1,343
+held nets crossed the pins of 579 such cells, and the one round routed
+1,827 nets clean in 21 minutes (3,107 violations after the first
+iteration, none after the eighth); the stage took 33 minutes in all
+instead of 47. Setup came out at -64.8 ps, hold at +4.7 ps in every mode
+and no pin over the slew limit, so the timing is that of passes 2 and 3.
+
+Pass 5 tried to keep the setup repair off the 813 signal nets of more
+than 16 loads and their 22,300 cells (dont_touch during the setup repair
+only). The repair stopped twice on the resizer's own errors before any
+route: gate cloning connected a clone to a kept net (ODB-0373), and with
+cloning off, a buffer was put before a kept load (RSZ-3006). Up to the
+stop its timer read -10.6 ps, against +7.4 ps for the unrestricted repair.
+The step was taken out again, and the stage stays as in pass 4.
 
 5. Run 34: the top's repair with the held route
 -----------------------------------------------
@@ -142,22 +159,19 @@ pass and a CI run). The three repair sessions took 29 minutes and ended
 where runs 25 and 29 ended on the stage's own timer (setup -94.9 ps in
 func at SS, hold +11.4 ps). 5,507 of 59,274 signal nets changed, 400 of
 them with resized cells only, and 53,760 nets were held as 1,136,583
-special shapes. The held route's first round then ran at 10 to 20 minutes
-an iteration, 20 GB at most::
+special shapes. The held route's first round ran 83 minutes (20 GB at
+most) and ended with 475 violations::
 
-    [INFO DRT-0199]   Number of violations = 13676.
-    [INFO DRT-0199]   Number of violations = 4743.
-    [INFO DRT-0199]   Number of violations = 4008.
+    13676, 4743, 4008, 1720, 969, 697, 583, 513, 475
 
-The full detailed route of the same top (run 25) took about 17 minutes an
-iteration and ended clean after eight. The run was still in its first
-round when these records were written; its result on the top is not
-known, and the database of runs 29 and 30 stays the top's.
-
-Most of a round's early violations lie at new cells under held wires. A
-next try would release, before the first round, every held net whose
-wires cross the pins of a new or moved cell, rather than waiting for the
-router to name them.
+It named 307 held nets for a second round, which, as the held route then
+stood, routed every changed net again. The run was stopped at the start of
+that round, and the held route was changed as pass 4 of the tile describes,
+so that a second round routes only the named nets. The top's stage was not
+run again after that change. Its result on the top is not known, and the
+database of runs 29 and 30 stays the top's. For comparison, the full
+detailed route of the same top (run 25) took about 17 minutes an iteration
+and ended clean after eight.
 
 6. Not checked
 --------------
@@ -166,5 +180,6 @@ router to name them.
   the stage's own timer on its extraction.
 - The first round's limit of 8 iterations was taken from pass 1, whose
   count stopped falling after the sixth; no other limit was tried.
-- The tile's stage was not run again with the repair kept off nets of many
-  loads.
+- The second round of the changed held route (a round that reads the last
+  round's routes and routes only the named nets) has not run yet: pass 4
+  ended clean in its first round.

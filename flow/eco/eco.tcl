@@ -181,6 +181,6 @@ eco_report repaired
 # Global route of the changed nets
 # ----------------------------------------------------------------------------
 
-set changed [eco_route_changed_globally $reports/routed_nets.txt]
+lassign [eco_route_changed_globally $reports/routed_nets.txt] changed changed_cells
 write_db $reports/repaired.odb
-eco_write_held $changed $reports/held
+eco_write_held $changed $changed_cells $reports/held

@@ -157,7 +157,8 @@ proc eco_recreate_net { net } {
 # was routed on them even where its pins had moved (run 24), so each changed
 # net loses its wires and guides first and is made again while the
 # incremental route runs. Every pin of a changed net must then lie within one
-# gcell of its new guides. Returns the names of the changed nets.
+# gcell of its new guides. Returns the names of the changed nets and of the
+# cells that are new, moved or resized on them.
 proc eco_route_changed_globally { signature_file } {
   set block [ord::get_db_block]
   set routed [dict create]
@@ -173,11 +174,21 @@ proc eco_route_changed_globally { signature_file } {
   # upsized, and its wire to one load grew from about 20 ps to 130 ps.
   set changed {}
   set resized {}
+  set cells [dict create]
   foreach net [eco_signal_nets] {
     set name [$net getName]
     set signature [eco_net_signature $net]
     if { [dict exists $routed $name] && [dict get $routed $name] eq $signature } {
       continue
+    }
+    set old {}
+    if { [dict exists $routed $name] } {
+      set old [dict get $routed $name]
+    }
+    foreach item $signature {
+      if { [llength $item] > 1 && $item ni $old } {
+        dict set cells [regsub {/[^/]+$} [lindex $item 0] ""] 1
+      }
     }
     set same_pins 0
     if { [dict exists $routed $name] && [llength [dict get $routed $name]] == [llength $signature]
@@ -247,18 +258,21 @@ proc eco_route_changed_globally { signature_file } {
   if { [llength $outside] > 0 } {
     utl::error FLW 937 "[llength $outside] changed nets have no guides or a pin more than one gcell from them, such as [lrange $outside 0 4]"
   }
-  return $names
+  return [list $names [dict keys $cells]]
 }
 
 # Inputs of the held route (held_route.py): the repaired database as DEF,
-# every net's guides and the list of changed nets. The DEF writer gives a
-# soft blockage its PARTIAL too, which the DEF reader refuses (DEFPARS-6543),
-# and the blockages only steer placement, so they are written as partial
-# ones.
-proc eco_write_held { names directory } {
+# every net's guides and the lists of changed nets and cells. The DEF
+# writer gives a soft blockage its PARTIAL too, which the DEF reader refuses
+# (DEFPARS-6543), and the blockages only steer placement, so they are
+# written as partial ones.
+proc eco_write_held { names cells directory } {
   file mkdir $directory
   set stream [open $directory/changed.txt w]
   puts $stream [join $names "\n"]
+  close $stream
+  set stream [open $directory/changed_cells.txt w]
+  puts $stream [join $cells "\n"]
   close $stream
   write_guides $directory/guides.txt
   write_def $directory/repaired.raw.def

@@ -12,14 +12,17 @@
 # back into the repaired database by import_routes.py.
 #
 # LBS_ECO_HELD names the folder that eco_write_held filled (repaired.def,
-# guides.txt, changed.txt). routed.def, drc.rpt and routed_nets.txt are
-# written there.
+# guides.txt, changed.txt, changed_cells.txt). Each round N writes
+# round_N.def, routed_N.txt (the nets that it routed) and drc_N.rpt there,
+# and the last one routed_nets.txt.
 #
-# A held wire can stand where a changed net must go, and the router then
-# keeps a few violations that it cannot clear (17 from the sixth iteration on
-# the tile of run 33). A round that ends with violations releases the held
-# nets that they name, and the next round, in a new session, routes those
-# too. Every round lists what it released in released.txt.
+# A held wire can stand where a changed net must go. On run 33's tile the
+# router kept 17 such violations from its sixth iteration on, most of them
+# held M2 wires over the pins of new cells, so held nets with M1, V1 or M2
+# shapes on a new or moved cell's pins are routed with the changed nets
+# from the start. A round that still ends with violations hands the nets
+# that they name to a next round, in a new session, which reads the last
+# round's routes and holds every other net, the ones routed before included.
 
 import os
 import re
@@ -35,39 +38,113 @@ def fail(message):
     sys.exit(1)
 
 
+def names_in(path):
+    return set(line.strip() for line in open(path) if line.strip())
+
+
 directory = os.environ["LBS_ECO_HELD"]
+round_number = int(os.environ.get("LBS_HELD_ROUND", "1"))
+if round_number == 1:
+    for name in os.listdir(directory):
+        if re.match(r"(round|routed|drc|reroute|guides)_\d+\.(def|txt|rpt)$", name) or name == "routed_nets.txt":
+            os.remove(os.path.join(directory, name))
+
 tech = Tech()
 for lef in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split():
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(os.path.join(directory, "repaired.def"))
+source = "repaired.def" if round_number == 1 else "round_%d.def" % (round_number - 1)
+design.readDef(os.path.join(directory, source))
 block = design.getBlock()
 
-changed = set(line.strip() for line in open(os.path.join(directory, "changed.txt")) if line.strip())
+changed = names_in(os.path.join(directory, "changed.txt"))
 if not changed:
     fail("no changed net listed")
-released_file = os.path.join(directory, "released.txt")
-round_number = int(os.environ.get("LBS_HELD_ROUND", "1"))
-if round_number == 1 and os.path.exists(released_file):
-    os.remove(released_file)
-if os.path.exists(released_file):
-    changed |= set(line.strip() for line in open(released_file) if line.strip())
-missing = [name for name in changed if block.findNet(name) is None]
+if round_number == 1:
+    route_set = set(changed)
+else:
+    route_set = names_in(os.path.join(directory, "reroute_%d.txt" % round_number))
+missing = [name for name in route_set if block.findNet(name) is None]
 if missing:
-    fail("%d changed nets not in the DEF, such as %s" % (len(missing), missing[:3]))
+    fail("%d nets to route not in the DEF, such as %s" % (len(missing), missing[:3]))
 
-# A released net is routed again from its guides, without its old wires
-for name in changed:
-    wire = block.findNet(name).getWire()
-    if wire is not None:
-        odb.dbWire_destroy(wire)
+
+def signal(net):
+    return not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
+
+
+# Held nets over the pins of new or moved cells
+if round_number == 1:
+    cells = names_in(os.path.join(directory, "changed_cells.txt"))
+    bucket_size = 2000
+    pins = {}
+    for name in cells:
+        inst = block.findInst(name)
+        if inst is None:
+            fail("changed cell %s not in the DEF" % name)
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = iterm.getBBox()
+            for x in range(box.xMin() // bucket_size, box.xMax() // bucket_size + 1):
+                for y in range(box.yMin() // bucket_size, box.yMax() // bucket_size + 1):
+                    pins.setdefault((x, y), []).append(box)
+    layers = set(block.getTech().findLayer(name).getName() for name in ("M1", "V1", "M2"))
+    margin = 40
+    crossing = set()
+    for net in block.getNets():
+        if not signal(net) or net.getName() in route_set or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        paths.begin(net.getWire())
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    if via.getBottomLayer().getName() not in layers:
+                        continue
+                elif shape.getTechLayer().getName() not in layers:
+                    continue
+                x0, y0, x1, y1 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                for x in range(x0 // bucket_size, x1 // bucket_size + 1):
+                    for y in range(y0 // bucket_size, y1 // bucket_size + 1):
+                        for box in pins.get((x, y), ()):
+                            if (x0 <= box.xMax() + margin and x1 >= box.xMin() - margin
+                                    and y0 <= box.yMax() + margin and y1 >= box.yMin() - margin):
+                                found = True
+                                break
+                        if found:
+                            break
+                    if found:
+                        break
+                if found:
+                    break
+        if found:
+            crossing.add(net.getName())
+    route_set |= crossing
+    print("held_route: %d held nets cross the pins of %d new or moved cells and are routed too"
+          % (len(crossing), len(cells)))
+
+# Nets of this round lose their old wires, held ones of an earlier round
+# their special wires, and are routed from their guides
+for name in route_set:
+    net = block.findNet(name)
+    if net.isSpecial():
+        net.destroySWires()
+        net.clearSpecial()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 # Held nets
 start = time.time()
 held = 0
 shapes = 0
 for net in list(block.getNets()):
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in changed:
+    if not signal(net) or net.getName() in route_set:
         continue
     wire = net.getWire()
     if wire is None:
@@ -93,27 +170,28 @@ for net in list(block.getNets()):
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print("held_route: %d nets held as %d special shapes, %d changed nets to route, %.0f s"
-      % (held, shapes, len(changed), time.time() - start))
+print("held_route: round %d, %d nets held as %d special shapes, %d nets to route, %.0f s"
+      % (round_number, held, shapes, len(route_set), time.time() - start))
 
-# Guides of the changed nets
-guides = os.path.join(directory, "guides_changed.txt")
+# Guides of the nets to route
+guides = os.path.join(directory, "guides_%d.txt" % round_number)
 kept = 0
 with open(guides, "w") as output:
     keep = False
     for line in open(os.path.join(directory, "guides.txt")):
         text = line.strip()
         if text and text not in "()" and len(text.split()) == 1:
-            keep = text in changed
+            keep = text in route_set
             kept += keep
         if keep:
             output.write(line)
-if kept != len(changed):
-    fail("guides found for %d of %d changed nets" % (kept, len(changed)))
+if kept != len(route_set):
+    fail("guides found for %d of %d nets to route" % (kept, len(route_set)))
 design.evalTclString("read_guides " + guides)
 
 # Route
-arguments = ["-output_drc", os.path.join(directory, "drc.rpt"), "-verbose", "1"]
+report_file = os.path.join(directory, "drc_%d.rpt" % round_number)
+arguments = ["-output_drc", report_file, "-verbose", "1"]
 for variable, flag in (("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_seed"),
                        ("OR_K", "-or_k"), ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                        ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer"),
@@ -128,23 +206,35 @@ design.evalTclString("set_routing_layers -signal %s-%s"
 start = time.time()
 design.evalTclString("detailed_route " + " ".join(arguments))
 violations = design.evalTclString("drt::detailed_route_num_drvs").strip()
-report = open(os.path.join(directory, "drc.rpt")).read()
+report = open(report_file).read()
 markers = report.count("violation type:")
 print("held_route: round %d, %s violations, %d markers after %.0f min"
       % (round_number, violations, markers, (time.time() - start) / 60))
 
-# Held nets in the way, for the next round
+unrouted = [name for name in route_set if block.findNet(name).getWire() is None
+            and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1]
+if unrouted:
+    fail("%d nets left without a wire, such as %s" % (len(unrouted), unrouted[:3]))
+
+# The held nets stay special in this round's DEF, so the next round holds
+# them as they are, and each net's route is read from the last round that
+# routed it
+with open(os.path.join(directory, "routed_%d.txt" % round_number), "w") as output:
+    output.write("\n".join(sorted(route_set)) + "\n")
+design.evalTclString("write_def " + os.path.join(directory, "round_%d.def" % round_number))
+
+# Nets named by the violations, for the next round
 if violations != "0" or markers != 0:
     named = set(name.replace("\\", "") for name in re.findall(r"net:(\S+)", report))
-    release = sorted(net.getName() for net in block.getNets()
-                     if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
-                     and net.getName() not in changed and net.getName().replace("\\", "") in named)
-    if not release or round_number >= int(os.environ.get("LBS_HELD_ROUNDS", "3")):
-        fail("%s routing violations left after round %d, %d held nets named in drc.rpt"
-             % (violations, round_number, len(release)))
-    with open(released_file, "a") as output:
-        output.write("\n".join(release) + "\n")
-    print("held_route: round %d releases %d held nets, such as %s" % (round_number, len(release), release[:3]))
+    again = sorted(net.getName() for net in block.getNets()
+                   if net.getSigType() not in ("POWER", "GROUND") and net.getName().replace("\\", "") in named)
+    if not again or round_number >= int(os.environ.get("LBS_HELD_ROUNDS", "3")):
+        fail("%s routing violations left after round %d, %d nets named in %s"
+             % (violations, round_number, len(again), report_file))
+    with open(os.path.join(directory, "reroute_%d.txt" % (round_number + 1)), "w") as output:
+        output.write("\n".join(again) + "\n")
+    print("held_route: round %d hands %d nets to the next, such as %s" % (round_number, len(again), again[:3]))
+
     # The next round replaces this session, whose memory it would otherwise keep
     environment = dict(os.environ, LBS_HELD_ROUND=str(round_number + 1))
     command = [os.environ["OPENROAD_EXE"], "-exit", "-no_init", "-no_splash", "-threads",
@@ -152,10 +242,9 @@ if violations != "0" or markers != 0:
     sys.stdout.flush()
     os.execve(command[0], command, environment)
 
-unrouted = [name for name in changed if block.findNet(name).getWire() is None
-            and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1]
-if unrouted:
-    fail("%d nets left without a wire, such as %s" % (len(unrouted), unrouted[:3]))
+last_round = {}
+for number in range(1, round_number + 1):
+    for name in names_in(os.path.join(directory, "routed_%d.txt" % number)):
+        last_round[name] = number
 with open(os.path.join(directory, "routed_nets.txt"), "w") as output:
-    output.write("\n".join(sorted(changed)) + "\n")
-design.evalTclString("write_def " + os.path.join(directory, "routed.def"))
+    output.write("".join("%s %d\n" % (name, last_round[name]) for name in sorted(last_round)))

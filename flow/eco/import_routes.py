@@ -3,7 +3,7 @@
 # Routes of the changed nets back into the repaired database
 # ============================================================================
 
-# Reads routed.def, changed.txt and routed_nets.txt from the folder
+# Reads changed.txt, routed_nets.txt and each round's DEF from the folder
 # LBS_ECO_HELD and the repaired database LBS_ECO_INPUT, and writes
 # LBS_ECO_OUTPUT. Every other net keeps the wires that it had.
 
@@ -92,26 +92,38 @@ design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
 
-# Vias that the router made in the scratch session
-scratch = odb.dbDatabase.create()
-for lef in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split():
-    odb.read_lef(scratch, lef)
-odb.read_def(scratch.getTech(), os.path.join(directory, "routed.def"))
-added_vias = 0
-for via in scratch.getChip().getBlock().getVias():
-    if block.findVia(via.getName()) is None:
-        odb.dbVia.copy(block, via)
-        added_vias += 1
-
-# The changed nets, and the held nets that the held route released
+# The changed nets and the held nets that the held route routed too, each
+# with the last round that routed it
 changed = set(line.strip() for line in open(os.path.join(directory, "changed.txt")) if line.strip())
-routed = [line.strip() for line in open(os.path.join(directory, "routed_nets.txt")) if line.strip()]
-if not changed <= set(routed):
-    fail("%d changed nets missing from routed_nets.txt" % len(changed - set(routed)))
-routes = read_routes(os.path.join(directory, "routed.def"), set(routed))
+last_round = {}
+for line in open(os.path.join(directory, "routed_nets.txt")):
+    fields = line.split()
+    if len(fields) != 2 or not fields[1].isdigit():
+        fail("unread line in routed_nets.txt: '%s'" % line.rstrip())
+    last_round[fields[0]] = int(fields[1])
+if not changed <= set(last_round):
+    fail("%d changed nets missing from routed_nets.txt" % len(changed - set(last_round)))
+
+# Vias that the router made in the scratch sessions
+added_vias = 0
+routes = {}
+for number in sorted(set(last_round.values())):
+    path = os.path.join(directory, "round_%d.def" % number)
+    scratch = odb.dbDatabase.create()
+    for lef in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split():
+        odb.read_lef(scratch, lef)
+    odb.read_def(scratch.getTech(), path)
+    for via in scratch.getChip().getBlock().getVias():
+        if block.findVia(via.getName()) is None:
+            odb.dbVia.copy(block, via)
+            added_vias += 1
+    odb.dbDatabase.destroy(scratch)
+    names = set(name for name, last in last_round.items() if last == number)
+    routes.update(read_routes(path, names))
+
 lengths = {net.getName(): net.getWire().length() for net in block.getNets()
-           if net.getWire() is not None and net.getName() not in routes}
-for name in routed:
+           if net.getWire() is not None and net.getName() not in last_round}
+for name in sorted(last_round):
     net = block.findNet(name)
     if net is None:
         fail("routed net %s not in %s" % (name, source))
@@ -122,14 +134,14 @@ for name in routed:
     if routes.get(name):
         encode(net, routes[name])
     elif net.getITermCount() + net.getBTermCount() > 1:
-        fail("net %s has no route in routed.def" % name)
+        fail("net %s has no route in round_%d.def" % (name, last_round[name]))
 
 kept = sum(1 for net in block.getNets() if net.getName() in lengths and net.getWire() is not None
            and net.getWire().length() == lengths[net.getName()])
 if kept != len(lengths):
     fail("%d of %d unchanged nets lost or changed their wires" % (len(lengths) - kept, len(lengths)))
-print("import_routes: %d changed and %d released nets routed, %d vias added, %d other nets unchanged"
-      % (len(changed), len(routed) - len(changed), added_vias, kept))
+print("import_routes: %d changed and %d held nets routed in %d rounds, %d vias added, %d other nets unchanged"
+      % (len(changed), len(last_round) - len(changed), max(last_round.values()), added_vias, kept))
 
 design.evalTclString("filler_placement $::env(FILL_CELLS)")
 design.evalTclString("source $::env(LBS_ROOT)/flow/common/supplies.tcl")

@@ -208,11 +208,12 @@ hold in every mode (+4.9 ps at FF, capture included) and the slew limit,
 but the few nets of many loads that the repair changed (`net8061`, 35
 loads) came out slower from their new routes, and setup fell to -62 ps, so
 the tile's repair stays out of the main flow. The top's repair stage uses
-the held route since commit be4c940 (run 34: 5,507 changed nets, 13,676
-violations after the first iteration and 4,008 after the third, about 15
-minutes an iteration, still running when this was written); the top's
-database of runs 29 and 30 was made by the stage of commit 680a335, which
-routed every net again.
+the held route since commit be4c940. Its first run on the top (run 34,
+5,507 changed nets) ended the held route's first round with 475 violations
+after 83 minutes and was stopped; the held route was then changed so that
+a later round routes only the nets that the violations name, and the top's
+stage has not run since. The top's database of runs 29 and 30 was made by
+the stage of commit 680a335, which routed every net again.
 
 The flat timing check now reads one SPEF stitched from both levels
 (`flow/signoff/spef_stitch.py`, `runs/r26_flat_stitch.rst`). With the two
