@@ -83,7 +83,7 @@ CI_LEVELS      = lbs_tile lbs_top
 CI_STEP        = $(LBS_ROOT)/flow/scripts/ci_step.sh
 CI_FLOW_CHECKS = $(addprefix ci-checks-,$(CI_MODES)) ci-floorplan ci-place-report
 
-.PHONY: ci-signoff ci-early ci-early-lbs_tile ci-early-lbs_top ci-place $(CI_FLOW_CHECKS)
+.PHONY: ci-signoff ci-early ci-early-lbs_tile ci-early-lbs_top ci-place ci-views $(CI_FLOW_CHECKS)
 
 ci: ci-signoff ci-flow ci-early
 
@@ -111,7 +111,11 @@ ci-early-lbs_top:
 	$(CI_STEP) early-lbs_top signoff run signoff/lbs_top.toml --early $(BUILD)/lbs_top/synth.v \
 	  --out $(BUILD)/signoff/lbs_top.early -j 4
 
-ci-flow: $(CI_FLOW_CHECKS)
+ci-flow: $(CI_FLOW_CHECKS) ci-views
+
+# The tile view's slew limit script on a small view and damaged ones
+ci-views:
+	$(CI_STEP) views-slew-limit tests/views/slew_limit.sh
 
 ci-place:
 	$(CI_STEP) flow-synth-tile $(MAKE) --no-print-directory synth-tile
@@ -358,15 +362,17 @@ lbs_top_ECO_INPUTS             = flow/eco/held_route.py flow/eco/import_routes.p
                                  $(BUILD)/lbs_tile/views/lbs_tile_fast.lib \
                                  "flow/lbs_top/config.mk:Repair on the routed database"
 
+# One pass of the tile's repair: repair, held route, import, report
+TILE_ECO_PASS = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair$(4),LBS_ECO_PHASE=repair \
+                  LBS_ECO_INPUT=$(1) LBS_ECO_REPORTS=$(2)) && \
+                $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route$(4),LBS_ECO_HELD=$(2)/held) && \
+                $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import$(4),LBS_ECO_HELD=$(2)/held \
+                  LBS_ECO_INPUT=$(2)/repaired.odb LBS_ECO_OUTPUT=$(3)) && \
+                $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report$(4),LBS_ECO_PHASE=report \
+                  LBS_ECO_INPUT=$(3) LBS_ECO_REPORTS=$(2))
 TILE_ECO_REPORTS = $(BUILD)/lbs_tile/reports/eco
 lbs_tile_ECO_INPUTS = flow/eco/held_route.py flow/eco/import_routes.py
-lbs_tile_ECO_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair,LBS_ECO_PHASE=repair \
-                     LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS)) && \
-                   $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held) && \
-                   $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
-                     LBS_ECO_INPUT=$(TILE_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb) && \
-                   $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report,LBS_ECO_PHASE=report \
-                     LBS_ECO_INPUT=$(BUILD)/lbs_tile/eco.tmp.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
+lbs_tile_ECO_RUN = $(call TILE_ECO_PASS,$(BUILD)/lbs_tile/route.odb,$(TILE_ECO_REPORTS),$(BUILD)/lbs_tile/eco.tmp.odb,)
 
 TOP_ECO          = $(call orfs_run,lbs_top,flow/eco/top_eco.tcl,eco_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
                      LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(BUILD)/lbs_top/reports/eco \
@@ -421,14 +427,21 @@ $(TILE_ABSTRACT)/lbs_tile_slow_insertion.txt: $(TILE_ABSTRACT)/lbs_tile.lef
 
 TILE_VIEWS = $(BUILD)/lbs_tile/views
 
+# The routed levels' views give each input pin the standard cells' slew
+# limit in ps (input_slew_limit.py gives the reason). The tile's views
+# after the tree, which the top's floorplan to its route read, have none.
+VIEW_INPUT_SLEW_LIMIT = 320
+
 $(BUILD)/lbs_tile/views.stamp: $(BUILD)/lbs_tile/final.odb FORCE
 	$(STAMP) $@ $< $(BUILD)/lbs_tile/final.spef $(strip $(call lbs_sdc,lbs_tile)) \
-	  flow/scripts/abstract.tcl flow/scripts/load_level.tcl flow/scripts/write_modes.tcl "=$(TOOL_VERSIONS)"
+	  flow/scripts/abstract.tcl flow/scripts/load_level.tcl flow/scripts/write_modes.tcl \
+	  flow/views/input_slew_limit.py =VIEW_INPUT_SLEW_LIMIT=$(VIEW_INPUT_SLEW_LIMIT) "=$(TOOL_VERSIONS)"
 
 $(TILE_VIEWS)/lbs_tile.lef: $(BUILD)/lbs_tile/views.stamp $(BUILD)/lbs_tile/final_chains.json
 	mkdir -p $(@D)
 	$(foreach corner,slow typical fast,\
-	  $(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,views_$(corner),CORNERS=$(corner) LBS_VIEW_STAGE=final LBS_VIEW_DIR=$(@D)) && ) true
+	  $(call orfs_run,lbs_tile,flow/scripts/abstract.tcl,views_$(corner),CORNERS=$(corner) LBS_VIEW_STAGE=final LBS_VIEW_DIR=$(@D)) && \
+	  python3 flow/views/input_slew_limit.py $(@D)/lbs_tile_$(corner).lib $(VIEW_INPUT_SLEW_LIMIT) && ) true
 	$(foreach mode,$(CI_MODES),\
 	  $(call orfs_run,lbs_tile,flow/scripts/write_modes.tcl,views_$(mode),SIGNOFF_MODE=$(mode) LBS_VIEW_DIR=$(@D)) && ) true
 	cp $(BUILD)/lbs_tile/final.v $(@D)/lbs_tile.v

@@ -383,6 +383,16 @@ on the views of run 13 showed.
 * They leave out the on-chip-variation derates of the constraints, and at
   SS they read about 100 ps optimistic. The chip must allow that margin at
   the block's ports or time them flat.
+* Their setup and hold constraints are scalars, which do not grow with
+  the slew at the pin. Each input pin of the routed views of both levels
+  therefore carries the standard cells' limit of 320 ps as
+  ``max_transition`` (``flow/views/input_slew_limit.py``), so that a
+  level above repairs and checks the slew that it brings to the pin. On
+  run 29, before the limit, the top brought 49 tile inputs over 320 ps at
+  SS (``u_tile0/xa_in_data[239]`` at 1,470 ps), which neither its timing
+  nor its slew check read, and flat timing read -331 ps through that pin.
+  The tile's views after its clock tree, which the top reads from its
+  floorplan to its global route, have no such limit yet.
 * ``VDD`` and ``VSS`` appear in them as pins without timing.
 * They hold the functional mode only. The BIST and scan modes are timed
   flat with their mode constraints.

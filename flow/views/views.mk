@@ -33,7 +33,8 @@ $(TOP_VIEWS)/views.stamp: $(BUILD)/lbs_top/final.odb $(TILE_VIEWS)/lbs_tile.lef 
 	  $(TILE_VIEW_FILES) \
 	  $(strip $(call lbs_sdc,lbs_top)) flow/views/write_lef.py flow/views/check_abstract.py \
 	  flow/views/timing_model.tcl flow/views/manifest.py flow/scripts/load_level.tcl \
-	  flow/scripts/write_modes.tcl "=$(TOOL_VERSIONS)"
+	  flow/scripts/write_modes.tcl flow/views/input_slew_limit.py \
+	  =VIEW_INPUT_SLEW_LIMIT=$(VIEW_INPUT_SLEW_LIMIT) "=$(TOOL_VERSIONS)"
 
 # The manifest is written last, so a failed step leaves none
 $(TOP_VIEWS)/manifest.txt: $(TOP_VIEWS)/views.stamp
@@ -43,7 +44,8 @@ $(TOP_VIEWS)/manifest.txt: $(TOP_VIEWS)/views.stamp
 	$(ODB_PYTHON) flow/views/check_abstract.py $(TECH_LEF) $(@D)/lbs_top.lef $(BUILD)/lbs_top/final.v
 	$(foreach corner,$(VIEW_CORNERS),\
 	  $(call orfs_run,lbs_top,flow/views/timing_model.tcl,views_$(corner),\
-	    CORNERS=$(corner) LBS_VIEW_DIR=$(@D) $(TOP_VIEW_SETTINGS)) && ) true
+	    CORNERS=$(corner) LBS_VIEW_DIR=$(@D) $(TOP_VIEW_SETTINGS)) && \
+	  python3 flow/views/input_slew_limit.py $(@D)/lbs_top_$(corner).lib $(VIEW_INPUT_SLEW_LIMIT) && ) true
 	$(foreach mode,$(VIEW_MODES),\
 	  $(call orfs_run,lbs_top,flow/scripts/write_modes.tcl,views_$(mode),\
 	    SIGNOFF_MODE=$(mode) LBS_VIEW_DIR=$(@D) $(TOP_VIEW_SETTINGS)) && ) true
