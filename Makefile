@@ -286,15 +286,29 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	cp $$($(1)_R)/5_route.sdc $$($(1)_B)/route.sdc
 	cp $$($(1)_R)/5_route.odb $$@
 
-# Repair on the routed database with extracted parasitics, in every mode
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $$($(1)_ECO_PREREQUISITES) FORCE
+# Repair on the routed database with extracted parasitics, in every mode,
+# in two stages: the repair sessions, which write the repaired database and
+# the held route's inputs, and the held route of the changed nets with the
+# import and the report, so that a change to the route restarts there
+$(BUILD)/$(1)/eco_repair.stamp: $(BUILD)/$(1)/route.odb $$($(1)_ECO_PREREQUISITES) FORCE
 	$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_ECO_SCRIPT) flow/eco/eco_common.tcl flow/common/mode_repair.tcl flow/common/reset_delays.tcl \
 	  flow/scripts/load_level.tcl flow/common/supplies.tcl $$($(1)_ECO_INPUTS) \
 	  flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
 	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)"
 
+# A session that fails after writing the database leaves none behind
+$(BUILD)/$(1)/reports/eco/repaired.odb: $(BUILD)/$(1)/eco_repair.stamp
+	rm -f $$@
+	$$($(1)_ECO_REPAIR_RUN) || { rm -f $$@; exit 1; }
+	test -s $$@
+
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/reports/eco/repaired.odb FORCE
+	$(STAMP) $$@ $$< $$($(1)_ECO_SCRIPT) flow/eco/eco_common.tcl flow/eco/held_route.py flow/eco/import_routes.py \
+	  flow/scripts/load_level.tcl flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
+	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" "=$(TOOL_VERSIONS)"
+
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
-	$$($(1)_ECO_RUN)
+	$$($(1)_ECO_ROUTE_RUN)
 	mv $$($(1)_B)/eco.tmp.odb $$@
 
 # Fill, final report and GDS
@@ -357,32 +371,28 @@ lbs_top_ROUTED                 = eco
 lbs_tile_ECO_SCRIPT            = flow/eco/eco.tcl
 lbs_top_ECO_SCRIPT             = flow/eco/top_eco.tcl
 lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
-lbs_top_ECO_INPUTS             = flow/eco/held_route.py flow/eco/import_routes.py \
-                                 $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
+lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
                                  $(BUILD)/lbs_tile/views/lbs_tile_fast.lib \
                                  "flow/lbs_top/config.mk:Repair on the routed database"
 
-# One pass of the tile's repair: repair, held route, import, report
-TILE_ECO_PASS = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair$(4),LBS_ECO_PHASE=repair \
-                  LBS_ECO_INPUT=$(1) LBS_ECO_REPORTS=$(2)) && \
-                $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route$(4),LBS_ECO_HELD=$(2)/held) && \
-                $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import$(4),LBS_ECO_HELD=$(2)/held \
-                  LBS_ECO_INPUT=$(2)/repaired.odb LBS_ECO_OUTPUT=$(3)) && \
-                $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report$(4),LBS_ECO_PHASE=report \
-                  LBS_ECO_INPUT=$(3) LBS_ECO_REPORTS=$(2))
 TILE_ECO_REPORTS = $(BUILD)/lbs_tile/reports/eco
-lbs_tile_ECO_INPUTS = flow/eco/held_route.py flow/eco/import_routes.py
-lbs_tile_ECO_RUN = $(call TILE_ECO_PASS,$(BUILD)/lbs_tile/route.odb,$(TILE_ECO_REPORTS),$(BUILD)/lbs_tile/eco.tmp.odb,)
+lbs_tile_ECO_REPAIR_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair,LBS_ECO_PHASE=repair \
+                            LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
+lbs_tile_ECO_ROUTE_RUN  = $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held) && \
+                          $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
+                            LBS_ECO_INPUT=$(TILE_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb) && \
+                          $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report,LBS_ECO_PHASE=report \
+                            LBS_ECO_INPUT=$(BUILD)/lbs_tile/eco.tmp.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
 
 TOP_ECO          = $(call orfs_run,lbs_top,flow/eco/top_eco.tcl,eco_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
                      LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(BUILD)/lbs_top/reports/eco \
                      LBS_SLOW_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
                      LBS_FAST_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_fast.lib)
 TOP_ECO_REPORTS  = $(BUILD)/lbs_top/reports/eco
-lbs_top_ECO_RUN  = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(TOP_ECO_REPORTS)/balanced.odb) && \
+lbs_top_ECO_REPAIR_RUN = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(TOP_ECO_REPORTS)/balanced.odb) && \
                    $(call TOP_ECO,hold,fast,$(TOP_ECO_REPORTS)/balanced.odb,$(TOP_ECO_REPORTS)/hold.odb) && \
-                   $(call TOP_ECO,route,slow,$(TOP_ECO_REPORTS)/hold.odb,) && \
-                   $(call orfs_run,lbs_top,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held) && \
+                   $(call TOP_ECO,route,slow,$(TOP_ECO_REPORTS)/hold.odb,)
+lbs_top_ECO_ROUTE_RUN  = $(call orfs_run,lbs_top,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held) && \
                    $(call orfs_run,lbs_top,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held \
                      LBS_ECO_INPUT=$(TOP_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_top/eco.tmp.odb) && \
                    $(call TOP_ECO,report,slow,$(BUILD)/lbs_top/eco.tmp.odb,)
@@ -397,13 +407,13 @@ $(eval $(call level_rules,lbs_top))
 # database at 8 (runs 24 and 25). NUM_CORES on the command line overrides them all.
 # Private, so that a stage does not hand its count to the stages it needs.
 TILE_STAGES = canonical.rtlil synth.v floorplan.odb place.odb reports/place.txt scan.odb cts.odb \
-              route.odb eco.odb final.odb abstract/lbs_tile.lef views/lbs_tile.lef
+              route.odb reports/eco/repaired.odb eco.odb final.odb abstract/lbs_tile.lef views/lbs_tile.lef
 TOP_STAGES  = canonical.rtlil synth.v floorplan.odb place.odb reports/place.txt scan.odb cts.odb
 
 $(addprefix $(BUILD)/lbs_tile/,$(TILE_STAGES)): private NUM_CORES = 8
 $(addprefix $(BUILD)/lbs_top/,$(TOP_STAGES)):   private NUM_CORES = 6
 $(BUILD)/lbs_top/route.odb:                      private NUM_CORES = 12
-$(BUILD)/lbs_top/eco.odb $(BUILD)/lbs_top/final.odb: private NUM_CORES = 8
+$(BUILD)/lbs_top/reports/eco/repaired.odb $(BUILD)/lbs_top/eco.odb $(BUILD)/lbs_top/final.odb: private NUM_CORES = 8
 
 # ----------------------------------------------------------------------------
 # Tile views

@@ -67,4 +67,12 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       route, five passes
 34    top, repair with held route    route,        --       --         --      --        475         --          r27_held_route
                                      stopped
+35    top, slew at tile inputs of    probe         --       --         --      --        --          --          r28_input_slew_and_rounds
+      run 29
+36    top, repair on views with      route,        --       --         --      --        309         --          r28_input_slew_and_rounds
+      input slew limits              stopped
+37    tile, repair again, second     route,        -64.8    --         +4.7    --        0           --          r28_input_slew_and_rounds
+      pass                           repair stop
+38    tile, run 28 with the repair   route,        --       --         --      --        86          --          r28_input_slew_and_rounds
+                                     stopped
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

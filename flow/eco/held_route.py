@@ -199,7 +199,12 @@ for variable, flag in (("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_s
                        ("REPAIR_PDN_VIA_LAYER", "-repair_pdn_vias")):
     if os.environ.get(variable):
         arguments += [flag, os.environ[variable]]
-arguments += ["-droute_end_iter", os.environ.get("LBS_HELD_ITERATIONS", "8")]
+# At most 16 iterations a round. With 8, the top's first round was still
+# falling when it ended (506, 362, 309 violations in run 36), and a later
+# round, which holds the wires of the earlier ones, ends worse than the
+# round before it (runs 36 and 38); with 16, run 38's tile held one
+# violation from the tenth iteration on, where 8 had left three.
+arguments += ["-droute_end_iter", os.environ.get("LBS_HELD_ITERATIONS", "16")]
 design.evalTclString("set_thread_count %s" % os.environ.get("NUM_CORES", "4"))
 design.evalTclString("set_routing_layers -signal %s-%s"
                      % (os.environ["MIN_ROUTING_LAYER"], os.environ["MAX_ROUTING_LAYER"]))

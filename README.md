@@ -106,8 +106,9 @@ Integration Notes, section 10:
   in func (103 endpoints: BIST result registers of tile 3, second-crossbar
   data stages, tile 0's crossbar inputs, the TAP, flag stages) and
   -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met
-  at SS and -12.2 ps at FF (5 endpoints); removal met. Five attempts have
-  missed this class (runs 19, 21, 22, 24 and 25/29). The repair stage
+  at SS and -12.2 ps at FF (5 endpoints); removal met. Seven attempts have
+  missed this class (runs 19, 21, 22, 24, 25/29, 34 and 36; the last two
+  did not complete their held route). The repair stage
   reaches -94.9 ps on its own estimate, and routing the nets that it
   changed costs about 70 ps on paths that it did not touch
   (`runs/r25_top_signoff.rst`, `runs/r22_top_eco_guides.rst`).
@@ -135,11 +136,15 @@ Integration Notes, section 10:
   -148.6 ps in the scan modes, -21.0 ps at FF; hold -24.0 ps at SS and
   -37.0 ps at FF, worst on the egress ready inputs. Against the top's own
   sign-off, the port budgets count from another register and the tile's
-  derates are seen (`runs/r26_flat_stitch.rst`).
+  derates are seen (`runs/r26_flat_stitch.rst`). The worst path's tile
+  input reaches 1,470 ps of slew, unseen by the top, because the tile's
+  Liberty view had no input slew limit (run 35); the routed views now carry
+  one, and no top has been routed with it yet.
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
   skew and slew on 22 pins (run 12). Its repair on the routed database met
   hold and slew but left setup at -70 ps after rerouting the whole tile (run
-  18) and at -62 ps after rerouting only the changed nets (run 33).
+  18) and at -62 ps after rerouting only the changed nets (runs 33 and 37).
+  A second repair pass on that result stops in the resizer (run 37).
 - The integration trial's timing through the Liberty views misses setup by
   5.9 ps at SS, and 204 ports of the AXI4-Lite side have no Liberty arc.
 - The memory BIST misses some couplings inside a word (design review C1),
@@ -215,6 +220,24 @@ a later round routes only the nets that the violations name, and the top's
 stage has not run since. The top's database of runs 29 and 30 was made by
 the stage of commit 680a335, which routed every net again.
 
+Runs 35 to 38 (`runs/r28_input_slew_and_rounds.rst`) found why flat
+timing reads the top's worst path 234 ps worse than the top does: the
+tile's Liberty view, as `write_timing_model` writes it, gives its inputs
+scalar constraints and no slew limit, and run 29's top brought 49 tile
+inputs over 320 ps at SS (1,470 ps at `u_tile0/xa_in_data[239]`). The
+routed views of both levels now give every input pin the standard cells'
+320 ps limit (`flow/views/input_slew_limit.py`), and the top's repair on
+the routed database mended all 63 tile pins over it in run 36. That run's
+held route then ended its first round at 309 violations, and neither rule
+for a later round converged on the top (1,150 and 855 violations) or on
+the tile (86 after three rounds on run 28's tile), so the top's stage did
+not complete and run 29's database stays the top's. The repair stage is
+now two make stages (repair sessions, then the held route with import and
+report), so that a change to the route restarts at the route. A second
+repair pass on the tile stops in the resizer (a segmentation fault in the
+global router's callback) unless a buffer has been inserted earlier in the
+session (run 37).
+
 The flat timing check now reads one SPEF stitched from both levels
 (`flow/signoff/spef_stitch.py`, `runs/r26_flat_stitch.rst`). With the two
 files read apart, the 6,732 nets across a tile's edge had lost their wire
@@ -223,12 +246,14 @@ budgets from a register nearer the mean of all registers, tiles included,
 and the on-chip variation inside the tile, which the tile's Liberty view
 leaves out (about 17 ps at its pins).
 
-`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9, 20.7 and
-19.5 minutes on clean clones of 89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349,
-1c12718, 9b8ea31, 694634d, 8543803, a891b88 and be4c940 with an empty home
-folder (13 steps passed each time), against an aim of 20; the last six
-shared the machine with a detailed route, trial sessions, the rebuild of
-run 26, run 28's detailed route or run 34's held route.
+`make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9, 20.7,
+19.5, 17.2 and 17.0 minutes on clean clones of 89d9d42, e3e4dd6, 9a0809e,
+3333b2a, 7d6b349, 1c12718, 9b8ea31, 694634d, 8543803, a891b88, be4c940,
+4b3f041 and 935f14e with an empty home folder (13 steps passed each time,
+14 at 935f14e, which added the views' slew-limit test), against an aim of
+20; the runs from 694634d on shared the machine with a detailed route,
+trial sessions, the rebuild of run 26, run 28's detailed route or a held
+route.
 
 ## Use
 
