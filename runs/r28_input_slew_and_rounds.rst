@@ -139,6 +139,13 @@ the repair (run 12 has slew misses); a repair on a database that needs no
 split stops. The second pass was taken out of the flow again; the finding
 stands as a weakness of the tile's stage.
 
+At commit 2dd775f, ``make eco-tile`` started at the held route, its repair
+stage's stamp matching, and routed the same 1,827 nets clean in one round
+of seven iterations (12 minutes, beside a CI run), with the same timing:
+setup -64.8 ps, hold +4.7 ps, no slew miss::
+
+    3107, 380, 207, 22, 7, 7, 0
+
 4. Run 38: run 28's tile with the repair
 ----------------------------------------
 
