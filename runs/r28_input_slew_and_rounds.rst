@@ -230,3 +230,7 @@ budget.
   top, whose first round was still falling at its eighth.
 - The views after the tile's tree carry no input slew limit, so the top's
   flow before its repair on the routed database does not see it.
+- The top's views were not written again with the limit: ``make
+  views-top`` first reaches the top's held route, whose stage is out of
+  date since commit 2dd775f, and was stopped there. The integration trial
+  did not run on limited views.
