@@ -305,7 +305,7 @@ $(BUILD)/$(1)/reports/eco/repaired.odb: $(BUILD)/$(1)/eco_repair.stamp
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/reports/eco/repaired.odb FORCE
 	$(STAMP) $$@ $$< $$($(1)_ECO_SCRIPT) flow/eco/eco_common.tcl flow/eco/held_route.py flow/eco/import_routes.py \
 	  flow/scripts/load_level.tcl flow/$(1)/config.mk:Design flow/common/platform.mk:Design \
-	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" "=$(TOOL_VERSIONS)"
+	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" "=$(TOOL_VERSIONS)" "=$$($(1)_HELD_OPTIONS)"
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$($(1)_ECO_ROUTE_RUN)
@@ -371,6 +371,10 @@ lbs_top_ROUTED                 = eco
 lbs_tile_ECO_SCRIPT            = flow/eco/eco.tcl
 lbs_top_ECO_SCRIPT             = flow/eco/top_eco.tcl
 lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
+# The top's held route also routes the nets at the channels' mouths
+# (held_route.py gives the reason)
+lbs_tile_HELD_OPTIONS          =
+lbs_top_HELD_OPTIONS           = LBS_HELD_MOUTH_MASTER=lbs_tile
 lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
                                  $(BUILD)/lbs_tile/views/lbs_tile_fast.lib \
                                  "flow/lbs_top/config.mk:Repair on the routed database"
@@ -378,7 +382,8 @@ lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
 TILE_ECO_REPORTS = $(BUILD)/lbs_tile/reports/eco
 lbs_tile_ECO_REPAIR_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair,LBS_ECO_PHASE=repair \
                             LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
-lbs_tile_ECO_ROUTE_RUN  = $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held) && \
+lbs_tile_ECO_ROUTE_RUN  = $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
+                            $(lbs_tile_HELD_OPTIONS)) && \
                           $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
                             LBS_ECO_INPUT=$(TILE_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb) && \
                           $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report,LBS_ECO_PHASE=report \
@@ -392,7 +397,8 @@ TOP_ECO_REPORTS  = $(BUILD)/lbs_top/reports/eco
 lbs_top_ECO_REPAIR_RUN = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(TOP_ECO_REPORTS)/balanced.odb) && \
                    $(call TOP_ECO,hold,fast,$(TOP_ECO_REPORTS)/balanced.odb,$(TOP_ECO_REPORTS)/hold.odb) && \
                    $(call TOP_ECO,route,slow,$(TOP_ECO_REPORTS)/hold.odb,)
-lbs_top_ECO_ROUTE_RUN  = $(call orfs_run,lbs_top,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held) && \
+lbs_top_ECO_ROUTE_RUN  = $(call orfs_run,lbs_top,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held \
+                     $(lbs_top_HELD_OPTIONS)) && \
                    $(call orfs_run,lbs_top,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held \
                      LBS_ECO_INPUT=$(TOP_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_top/eco.tmp.odb) && \
                    $(call TOP_ECO,report,slow,$(BUILD)/lbs_top/eco.tmp.odb,)

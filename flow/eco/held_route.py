@@ -129,6 +129,54 @@ if round_number == 1:
     print("held_route: %d held nets cross the pins of %d new or moved cells and are routed too"
           % (len(crossing), len(cells)))
 
+# Held nets at the mouths of the channels between hardened blocks
+#
+# Over a block only its free layers are left, so the nets between the
+# bands and the channels all pass the channels' mouths. On run 36's top,
+# 290 of the first round's 309 violations lay within 10 um of one mouth
+# (tile 1's north-east corner), nearly all between routed nets around held
+# wires that left them no room. With LBS_HELD_MOUTH_MASTER naming the
+# block's master, every held net with a shape within LBS_HELD_MOUTH_UM
+# (10 um) of a mouth, across the channel and along the block edges, is
+# routed with the changed nets from the start.
+mouth_master = os.environ.get("LBS_HELD_MOUTH_MASTER", "")
+if round_number == 1 and mouth_master:
+    units = block.getDbUnitsPerMicron()
+    reach = int(float(os.environ.get("LBS_HELD_MOUTH_UM", "10")) * units)
+    blocks = sorted((inst.getBBox() for inst in block.getInsts()
+                     if inst.getMaster().getName() == mouth_master), key=lambda box: box.xMin())
+    if len(blocks) < 2:
+        fail("%d instances of %s, no channel between them" % (len(blocks), mouth_master))
+    windows = []
+    for left, right in zip(blocks, blocks[1:]):
+        if left.yMax() <= right.yMin() or right.yMax() <= left.yMin():
+            continue
+        x0, x1 = left.xMax() - reach, right.xMin() + reach
+        for edge in (max(left.yMax(), right.yMax()), min(left.yMin(), right.yMin())):
+            windows.append((x0, edge - reach, x1, edge + reach))
+    if not windows:
+        fail("no channel mouth found between the %d instances of %s" % (len(blocks), mouth_master))
+    at_mouths = set()
+    for net in block.getNets():
+        if not signal(net) or net.getName() in route_set or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        paths.begin(net.getWire())
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if any(shape.xMax() >= x0 and shape.xMin() <= x1 and shape.yMax() >= y0 and shape.yMin() <= y1
+                       for x0, y0, x1, y1 in windows):
+                    found = True
+                    break
+        if found:
+            at_mouths.add(net.getName())
+    route_set |= at_mouths
+    print("held_route: %d held nets pass %d channel mouths and are routed too" % (len(at_mouths), len(windows)))
+
 # Nets of this round lose their old wires, held ones of an earlier round
 # their special wires, and are routed from their guides
 for name in route_set:
