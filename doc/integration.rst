@@ -379,7 +379,8 @@ on the views of run 13 showed.
   on an output port, which ``write_timing_model`` does not relate to
   ``core_clk``. The port constraints leave these budgets out too, so the
   AXI4-Lite interface must be timed flat with the netlists, the SPEF and
-  ``lbs_top_func.sdc``.
+  ``lbs_top_func.sdc``. The integration trial does so, and it passes a
+  port without an arc only when its netlist timing times that port.
 * They leave out the on-chip-variation derates of the constraints, and at
   SS they read about 100 ps optimistic. The chip must allow that margin at
   the block's ports or time them flat.
@@ -399,15 +400,50 @@ on the views of run 13 showed.
 
 The trial (``make integration``) places ``lbs_top`` in a chip from the LEF
 and the Liberty alone and times it at SS and FF with the port constraints.
-It also compares the pins of the LEF, the Liberty and the netlist of each
-level, and fails on a copy of a view without one pin. It checks the GDS
-outlines of the top and the tiles against their LEF and runs the netlist
-BIST through the TAP on the handed-off netlists. On the views of run 29
-(trial run 31), 6 of its 8 parts passed, the netlist BIST with all 81
-cases. Timing met setup and hold at both corners (SS: setup +5.9 ps, hold
-+90.9 ps; FF: setup +193.4 ps, hold +35.0 ps), but both corners fail on
-204 ports without arcs: the 109 ports of the ``lite_clk`` domain and the
-scan ports, which the gates hold constant in the functional mode.
+It also times the block's netlist at SS and FF as a chip would, with the
+kit's cell and macro libraries of the corner, the tile's Liberty view of
+the corner for the four tiles, ``lbs_top.v``, ``lbs_top.spef`` and the
+handed-off mode constraints, read unedited. The functional mode times the
+``lite_clk`` domain and blocks the scan inputs at gates, and the shift mode
+times the scan ports. Capture adds only ``scan_en``, which both hold
+constant, and BIST adds no port, so the trial reads ``func`` and ``shift``
+(``INTEGRATION_NETLIST_MODES`` sets another list). Every block port must be
+timed in one of these modes, be a clock, or be held constant in both. A
+port without a Liberty arc then passes the Liberty timing only if the
+netlist timing timed it at that corner. ``lite_clk_out`` passes as a clock
+of the netlist timing, since the AXI4-Lite ports are timed against it. The
+netlist timing must fail on a copy of ``lbs_top_func.sdc`` without the
+generated clock of ``lite_clk_out``, which leaves the 106 AXI4-Lite ports
+untimed.
+
+The trial also compares the pins of the LEF, the Liberty and the netlist of
+each level, and fails on a copy of a view without one pin. It checks the
+GDS outlines of the top and the tiles against their LEF and runs the
+netlist BIST through the TAP on the handed-off netlists. On the views of
+run 29 (trial run 31), 6 of its 8 parts passed, as the Liberty timing at
+both corners failed on 204 ports without arcs, the 109 ports of the
+``lite_clk`` domain and the scan ports.
+
+On the views of run 29 with the netlist timing, all 11 parts of the trial
+passed, the netlist BIST with all 81 cases. The Liberty timing met setup
+and hold at both corners (SS: setup +5.9 ps, hold +90.9 ps; FF: setup
++193.4 ps, hold +35.0 ps). Of its 204 ports without arcs, the netlist
+timing timed 203 (107 in func, all 203 in shift) and found
+``lite_clk_out`` a clock. The scan ports are timed in shift only. The
+worst slacks of the netlist timing are listed in the following table. SS
+setup repeats the block's sign-off (-164.4 ps in func, -148.6 ps in
+shift), but hold at FF reads -21.1 ps against its -12.2 ps. None of the
+reported paths passes an SRAM macro. The whole trial took 9.7 minutes, of
+which the four netlist sessions took 110 s.
+
+=====  ======  =========  ==========  =================
+Mode   Corner  Setup WNS  Hold WNS    Time per session
+=====  ======  =========  ==========  =================
+func   SS      -164.4 ps  +4.6 ps     33 s
+shift  SS      -148.6 ps  +4.9 ps     24 s
+func   FF      +27.5 ps   -21.1 ps    28 s
+shift  FF      +83.1 ps   -21.1 ps    25 s
+=====  ======  =========  ==========  =================
 
 The corners are listed in the following table. The kit's SRAM and
 register-file macros have one view, at TT, 0.70 V and 25 C. The constraints

@@ -26,6 +26,27 @@ foreach view [list $views/lbs_top.lef $views/lbs_top_$corner.lib $views/lbs_top_
   }
 }
 
+# Ports that the netlist part timed at this corner, with their modes
+set netlist_ports $::env(LBS_TRIAL_NETLIST_PORTS)
+if { ![file exists $netlist_ports] } {
+  trial_fail "no port list $netlist_ports of the netlist part"
+}
+set netlist_modes [dict create]
+set netlist_clocks {}
+set file [open $netlist_ports]
+foreach line [split [string trim [read $file]] "\n"] {
+  if { [llength $line] != 3 } {
+    trial_fail "unreadable line '$line' in $netlist_ports"
+  }
+  lassign $line port class modes
+  if { $class eq "timed" } {
+    dict set netlist_modes $port [split $modes ,]
+  } elseif { $class eq "clock" } {
+    lappend netlist_clocks $port
+  }
+}
+close $file
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -152,16 +173,55 @@ proc trial_list { names } {
   return "[lrange $names 0 11][expr {[llength $names] > 12 ? " ..." : ""}]"
 }
 
+proc trial_groups { names } {
+  set counts [dict create]
+  foreach port [lsort -dictionary $names] {
+    dict incr counts [regsub {\[\d+\]$} $port ""]
+  }
+  return [join [lmap {group count} $counts { expr {$count > 1 ? "$group ($count)" : $group} }] ", "]
+}
+
+# A port without a Liberty arc passes when the netlist part timed it in
+# some mode of this corner. The forwarded lite_clk_out is a clock there, and
+# the netlist part times the AXI4-Lite ports against it.
+set netlist_timed {}
+set netlist_clock {}
+set untimed {}
+set mode_counts [dict create]
+foreach port $no_arc {
+  if { $port in $netlist_clocks } {
+    lappend netlist_clock $port
+  } elseif { [dict exists $netlist_modes $port] } {
+    lappend netlist_timed $port
+    foreach mode [dict get $netlist_modes $port] {
+      dict incr mode_counts $mode
+    }
+  } else {
+    lappend untimed $port
+  }
+}
+
 puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $name $setup_wns $hold_wns]
 puts "$name: block ports timed $timed, constant $constant, clocks $clocked,\
       without a Liberty arc [llength $no_arc], without a constraint [llength $no_slack]"
 if { [llength $no_arc] } {
-  puts "$name: without a Liberty arc: [trial_list $no_arc]"
+  puts "$name: without a Liberty arc [llength $no_arc], timed by the netlist part\
+        [llength $netlist_timed] ([join [lmap {mode count} $mode_counts { list $mode $count }] ", "]),\
+        a clock there [llength $netlist_clock], neither [llength $untimed]"
+}
+if { [llength $netlist_clock] } {
+  puts "$name: without a Liberty arc, a clock of the netlist part: [trial_groups $netlist_clock]"
+}
+if { [llength $netlist_timed] } {
+  puts "$name: without a Liberty arc, timed by the netlist part: [trial_groups $netlist_timed]"
+}
+if { [llength $untimed] } {
+  puts "$name: without a Liberty arc, not timed by the netlist part: [trial_groups $untimed]"
 }
 if { [llength $no_slack] } {
   puts "$name: without a constraint: [trial_list $no_slack]"
 }
-set unconstrained [expr {[llength $no_arc] + [llength $no_slack]}]
+set unconstrained [expr {[llength $untimed] + [llength $no_slack]}]
 if { $unconstrained } {
   puts "FAIL $name: $unconstrained block ports unconstrained"
   exit 1
