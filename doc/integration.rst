@@ -424,8 +424,8 @@ run 29 (trial run 31), 6 of its 8 parts passed, as the Liberty timing at
 both corners failed on 204 ports without arcs, the 109 ports of the
 ``lite_clk`` domain and the scan ports.
 
-On the views of run 29 with the netlist timing, all 11 parts of the trial
-passed, the netlist BIST with all 81 cases. The Liberty timing met setup
+On the views of run 29 with the netlist timing (trial run 39), all 11
+parts of the trial passed, the netlist BIST with all 81 cases. The Liberty timing met setup
 and hold at both corners (SS: setup +5.9 ps, hold +90.9 ps; FF: setup
 +193.4 ps, hold +35.0 ps). Of its 204 ports without arcs, the netlist
 timing timed 203 (107 in func, all 203 in shift) and found
