@@ -37,9 +37,13 @@ def read_routes(path, names):
 
 # DEF routing statements: a layer, then points, vias and patches, and NEW
 # before the next path. A point's '*' repeats the coordinate before it.
+# A net with a non-default rule (the clock tree's) draws its paths at the
+# rule's widths, except the TAPER paths at its pins, which keep the
+# default width.
 def encode(net, route):
     block = net.getBlock()
     tech = block.getTech()
+    rule = net.getNonDefaultRule()
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -52,8 +56,17 @@ def encode(net, route):
         layer = tech.findLayer(tokens[index])
         if layer is None:
             fail("net %s: layer expected, read '%s'" % (net.getName(), tokens[index]))
-        encoder.newPath(layer, "ROUTED")
         index += 1
+        layer_rule = rule.getLayerRule(layer) if rule is not None else None
+        if index < len(tokens) and tokens[index] == "TAPER":
+            layer_rule = None
+            index += 1
+        elif index < len(tokens) and tokens[index] == "TAPERRULE":
+            fail("net %s: TAPERRULE not read" % net.getName())
+        if layer_rule is not None:
+            encoder.newPath(layer, "ROUTED", layer_rule)
+        else:
+            encoder.newPath(layer, "ROUTED")
         while index < len(tokens) and tokens[index] != "NEW":
             token = tokens[index]
             if token == "(":
