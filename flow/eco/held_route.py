@@ -73,6 +73,20 @@ def signal(net):
     return not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
 
 
+# Nets that lost their wires without a change of pins
+#
+# The repair can leave a net of unchanged pins without its wire (four
+# buffer-to-buffer nets on run 40's top), which no list names and which
+# the sign-off then found without parasitics. Every signal net of two or
+# more pins without a wire is routed in the first round.
+if round_number == 1:
+    wireless = set(net.getName() for net in block.getNets()
+                   if signal(net) and net.getWire() is None and net.getName() not in route_set
+                   and net.getITermCount() + net.getBTermCount() > 1)
+    route_set |= wireless
+    print("held_route: %d unchanged nets without a wire are routed too" % len(wireless))
+
+
 # Held nets over the pins of new or moved cells
 if round_number == 1:
     cells = names_in(os.path.join(directory, "changed_cells.txt"))

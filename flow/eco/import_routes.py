@@ -149,6 +149,13 @@ for name in sorted(last_round):
     elif net.getITermCount() + net.getBTermCount() > 1:
         fail("net %s has no route in round_%d.def" % (name, last_round[name]))
 
+# Every signal net of two or more pins leaves with a wire
+unrouted = sorted(net.getName() for net in block.getNets()
+                  if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
+                  and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1)
+if unrouted:
+    fail("%d signal nets without a wire, such as %s" % (len(unrouted), unrouted[:4]))
+
 kept = sum(1 for net in block.getNets() if net.getName() in lengths and net.getWire() is not None
            and net.getWire().length() == lengths[net.getName()])
 if kept != len(lengths):
