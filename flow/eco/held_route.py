@@ -86,9 +86,23 @@ if round_number == 1:
     route_set |= wireless
     print("held_route: %d unchanged nets without a wire are routed too" % len(wireless))
 
+# Every net routed again
+#
+# On the top, routing the changed nets among held wires cost more setup
+# than a new route of every net from the kept guides (run 40: -193.2 ps at
+# SS, against run 25's -164.4 ps), because 17,405 held nets had to be
+# released and were routed around the fixed wires of the others. With
+# LBS_HELD_ALL set to 1 the first round holds no net and routes every
+# signal net of two or more pins.
+route_all = os.environ.get("LBS_HELD_ALL", "0") == "1"
+if round_number == 1 and route_all:
+    route_set |= set(net.getName() for net in block.getNets()
+                     if signal(net) and net.getITermCount() + net.getBTermCount() > 1)
+    print("held_route: every signal net is routed, %d nets" % len(route_set))
+
 
 # Held nets over the pins of new or moved cells
-if round_number == 1:
+if round_number == 1 and not route_all:
     cells = names_in(os.path.join(directory, "changed_cells.txt"))
     bucket_size = 2000
     pins = {}
@@ -154,7 +168,7 @@ if round_number == 1:
 # (10 um) of a mouth, across the channel and along the block edges, is
 # routed with the changed nets from the start.
 mouth_master = os.environ.get("LBS_HELD_MOUTH_MASTER", "")
-if round_number == 1 and mouth_master:
+if round_number == 1 and mouth_master and not route_all:
     units = block.getDbUnitsPerMicron()
     reach = int(float(os.environ.get("LBS_HELD_MOUTH_UM", "10")) * units)
     blocks = sorted((inst.getBBox() for inst in block.getInsts()
