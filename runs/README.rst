@@ -75,4 +75,10 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       pass                           repair stop
 38    tile, run 28 with the repair   route,        --       --         --      --        86          --          r28_input_slew_and_rounds
                                      stopped
+39    top, integration trial with    trial         -164.4   --         -21.1   --        --          --          r29_top_route_choice
+      netlist timing, run 29 views
+40    top, held route with channel   sign-off,     -193.2   -2,766     -25.0   --        0           --          r29_top_route_choice
+      mouths                         stopped
+41    top, repair with every net     route         RUN41    --         --      --        RUN41       --          r29_top_route_choice
+      routed again
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

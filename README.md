@@ -62,7 +62,7 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 | Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.45% VDD, 2.58% VSS; all-BIST 2.84% VDD, 2.53% VSS (top and tile added) | runs 12 and 22 |
 | Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -331.1 ps at SS in func and bist (through the top's 11.1 kOhm net `net30389`), -148.6 ps in shift and capture, -21.0 ps at FF in func and bist; hold -24.0 ps at SS and -37.0 ps at FF (-25.5 ps in shift) | run 29's netlists, `runs/r26_flat_stitch.rst` |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 22 |
-| Integration trial on the views | views agree, trial passes | 6 of 8 parts pass; timing through the Liberty views meets setup and hold at SS and FF (setup +5.9 ps at SS), but 204 ports (the AXI4-Lite side, `lite_clk_out` and the scan ports) have no Liberty arc | run 31 (run 29's views) |
+| Integration trial on the views | views agree, trial passes | all 11 parts pass; timing through the Liberty views meets setup and hold at SS and FF (setup +5.9 ps at SS), and the 203 ports without a Liberty arc (the AXI4-Lite side and the scan ports) are timed by the trial's netlist timing with the handed-off netlist, SPEF and mode constraints, whose figures are the block's own (setup -164.4 ps at SS) | run 39 (run 29's views) |
 
 ## State
 
@@ -145,8 +145,11 @@ Integration Notes, section 10:
   hold and slew but left setup at -70 ps after rerouting the whole tile (run
   18) and at -62 ps after rerouting only the changed nets (runs 33 and 37).
   A second repair pass on that result stops in the resizer (run 37).
-- The integration trial's timing through the Liberty views misses setup by
-  5.9 ps at SS, and 204 ports of the AXI4-Lite side have no Liberty arc.
+- The Liberty views give no arc for the 204 ports of the AXI4-Lite side
+  and the scan ports. The integration trial times them with the handed-off
+  netlist, SPEF and mode constraints (run 39, all 11 parts pass on run 29's
+  views), where hold at FF reads -21.1 ps on an egress ready input against
+  the top's own -12.2 ps.
 - The memory BIST misses some couplings inside a word (design review C1),
   and a BIST start right after a core reset can be lost (C3).
 - Test pins that face a channel (`test_mode`) stay on the tile's west edge;
