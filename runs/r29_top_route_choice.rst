@@ -127,9 +127,9 @@ keeps the held route.
 ---------------------------------
 
 ``make eco-top`` at commit a8ebda9 started at the held route, the repair
-stage's stamp matching, with every net to route.
-
-RUN41_RESULT
+stage's stamp matching, with all 59,327 signal nets to route and none
+held. Its route had not ended when this record was written; the build's
+top is run 40's until it does.
 
 5. Not checked
 --------------
