@@ -106,9 +106,10 @@ Integration Notes, section 10:
   in func (103 endpoints: BIST result registers of tile 3, second-crossbar
   data stages, tile 0's crossbar inputs, the TAP, flag stages) and
   -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met
-  at SS and -12.2 ps at FF (5 endpoints); removal met. Seven attempts have
-  missed this class (runs 19, 21, 22, 24, 25/29, 34 and 36; the last two
-  did not complete their held route). The repair stage
+  at SS and -12.2 ps at FF (5 endpoints); removal met. Eight attempts have
+  missed this class (runs 19, 21, 22, 24, 25/29, 34, 36 and 40; runs 34
+  and 36 did not complete their held route, and run 40's held route read
+  -193.2 ps). The repair stage
   reaches -94.9 ps on its own estimate, and routing the nets that it
   changed costs about 70 ps on paths that it did not touch
   (`runs/r25_top_signoff.rst`, `runs/r22_top_eco_guides.rst`).
@@ -240,6 +241,22 @@ report), so that a change to the route restarts at the route. A second
 repair pass on the tile stops in the resizer (a segmentation fault in the
 global router's callback) unless a buffer has been inserted earlier in the
 session (run 37).
+
+Runs 39 to 41 (`runs/r29_top_route_choice.rst`) finished the held route on
+the top and then left it. With every held net within 10 um of a channel
+mouth released too (290 of run 36's 309 violations lay at one mouth), the
+first round routed 23,008 nets clean after 17 iterations (run 40). The
+import needed the TAPER paths of clock nets read, and the sign-off found
+4 nets that the repair had left without wires and no list named; both are
+fixed in the flow. But routing 17,405 released nets around the fixed
+wires of the others cost setup: -193.2 ps at SS against -164.4 ps when
+every net is routed again (run 25), and 750 slew pins against 645. The
+top's stage therefore routes every net again from the kept guides
+(`LBS_HELD_ALL=1`, run 41), and the tile keeps the held route. The build
+folder's top is run 40's until run 41 has ended; run 29's database is no
+longer in it, and its figures stand in the records. Run 39 added netlist
+timing to the integration trial, which then passed all 11 parts on run
+29's views and stopped on run 40's four unrouted nets.
 
 The flat timing check now reads one SPEF stitched from both levels
 (`flow/signoff/spef_stitch.py`, `runs/r26_flat_stitch.rst`). With the two
