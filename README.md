@@ -267,14 +267,15 @@ and the on-chip variation inside the tile, which the tile's Liberty view
 leaves out (about 17 ps at its pins).
 
 `make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9, 20.7,
-19.5, 17.2, 17.0 and 12.7 minutes on clean clones of 89d9d42, e3e4dd6,
-9a0809e, 3333b2a, 7d6b349, 1c12718, 9b8ea31, 694634d, 8543803, a891b88,
-be4c940, 4b3f041, 935f14e and 2dd775f with an empty home folder (13 steps
+19.5, 17.2, 17.0, 12.7, 12.1 and 15.0 minutes on clean clones of 89d9d42,
+e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718, 9b8ea31, 694634d, 8543803,
+a891b88, be4c940, 4b3f041, 935f14e, 2dd775f, bc1e708 and 83e87b3 with an
+empty home folder (13 steps
 passed each time, 14 from 935f14e on, which added the views' slew-limit
 test), against an aim of
 20; the runs from 694634d on shared the machine with a detailed route,
-trial sessions, the rebuild of run 26, run 28's detailed route or a held
-route.
+trial sessions, the rebuild of run 26, run 28's detailed route, a held
+route or run 41's route of the whole top.
 
 ## Use
 
