@@ -371,8 +371,8 @@ lbs_top_ROUTED                 = eco
 lbs_tile_ECO_SCRIPT            = flow/eco/eco.tcl
 lbs_top_ECO_SCRIPT             = flow/eco/top_eco.tcl
 lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
-# The top's repair is routed with every net routed again, which cost less
-# setup than the held route (held_route.py gives the figures)
+# The top's repair is routed with every net routed again, which converged
+# with more iterations to spare than the held route (held_route.py)
 lbs_tile_HELD_OPTIONS          =
 lbs_top_HELD_OPTIONS           = LBS_HELD_ALL=1
 lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \

@@ -79,6 +79,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       netlist timing, run 29 views
 40    top, held route with channel   sign-off,     -193.2   -2,766     -25.0   --        0           --          r29_top_route_choice
       mouths                         stopped
-41    top, repair with every net     route,        --       --         --      --        --          --          r29_top_route_choice
-      routed again                   going
+41    top, repair with every net     route         -192.5   --         +5.5    --        0           --          r29_top_route_choice
+      routed again
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -115,21 +115,44 @@ stops with ``4 signal nets without a wire`` (commit b0405d8).
 The held route keeps the wires of nets that no repair touched, which on
 the tile left setup near the repair's estimate. On the top, 17,405 held
 nets had to be released beside the 5,603 changed ones for the router to
-converge, and they were routed around the fixed wires of the others: run
-40 lost 29 ps of setup and gained 105 slew pins against run 25, which
-routed every net again from the kept guides. ``held_route.py`` therefore
-gained ``LBS_HELD_ALL=1``, which holds no net and routes all 59,327 signal
-nets from the guides (the changed nets' new ones and the others' kept
-ones), as run 25 did; the top's recipe sets it (commit a8ebda9). The tile
-keeps the held route.
+converge, and run 40 read 29 ps less setup and 105 more slew pins than
+run 25, which had routed every net again from the kept guides.
+``held_route.py`` therefore gained ``LBS_HELD_ALL=1``, which holds no net
+and routes all 59,327 signal nets from the guides (the changed nets' new
+ones and the others' kept ones), as run 25 did; the top's recipe sets it
+(commit a8ebda9). Run 41 (section 4) then showed that the route was not
+the cause.
 
 4. Run 41: every net routed again
 ---------------------------------
 
 ``make eco-top`` at commit a8ebda9 started at the held route, the repair
-stage's stamp matching, with all 59,327 signal nets to route and none
-held. Its route had not ended when this record was written; the build's
-top is run 40's until it does.
+stage's stamp matching, and routed all 59,327 signal nets with none held
+(8 threads, beside a CI run). It ended clean after 10 iterations in 109
+minutes::
+
+    31830, 7855, 6999, 968, 148, 28, 9, 4, 4, 0
+
+The stage's extraction, against run 40's on the same repaired database and
+run 25's on run 29's:
+
+==============================  ===========  ===========  ===========
+Figure (stage, SS)              Run 25       Run 40       Run 41
+==============================  ===========  ===========  ===========
+Setup, func                     -164.4 ps    -193.2 ps    -192.5 ps
+Setup, bist                     -148.6 ps    -107.2 ps    -126.6 ps
+Setup, shift and capture        -148.6 ps    -66.7 ps     -57.8 ps
+Hold                            +3.1 ps      +3.0 ps      +5.5 ps
+Pins over the slew limit        645          750          706
+==============================  ===========  ===========  ===========
+
+Routing every net again gave the held route's setup within 1 ps, so the
+29 ps lost against run 25 come from the repair of run 36 on the views with
+the input slew limit, which runs 40 and 41 share, not from the way it was
+routed; the cause inside that repair was not found. The full route is
+kept for the top because it converged with six iterations to spare, where
+the held route was clean only at its last allowed one, at the cost of
+about 25 more minutes.
 
 5. Not checked
 --------------
@@ -143,3 +166,7 @@ top is run 40's until it does.
 - The held route with the mouth rule and the wireless-net rule together
   has not run; the mouth rule is no longer set by any recipe.
 - The hand-off SDC's egress hold figure (section 1) was not traced.
+- Run 41 has not been through the sign-off, the views or the trial.
+- The comment of ``held_route.py`` on this choice was corrected after run
+  41, and the stage's stamp was written again by hand with the corrected
+  file, whose code is the one that run 41 ran.

@@ -88,10 +88,10 @@ if round_number == 1:
 
 # Every net routed again
 #
-# On the top, routing the changed nets among held wires cost more setup
-# than a new route of every net from the kept guides (run 40: -193.2 ps at
-# SS, against run 25's -164.4 ps), because 17,405 held nets had to be
-# released and were routed around the fixed wires of the others. With
+# On the top, the held route had to release 17,405 held nets beside the
+# changed ones and was clean only at the last of its 17 iterations (run
+# 40). A route of every net from the kept guides converged with six
+# iterations to spare and gave the same setup within 1 ps (run 41). With
 # LBS_HELD_ALL set to 1 the first round holds no net and routes every
 # signal net of two or more pins.
 route_all = os.environ.get("LBS_HELD_ALL", "0") == "1"

@@ -248,12 +248,15 @@ mouth released too (290 of run 36's 309 violations lay at one mouth), the
 first round routed 23,008 nets clean after 17 iterations (run 40). The
 import needed the TAPER paths of clock nets read, and the sign-off found
 4 nets that the repair had left without wires and no list named; both are
-fixed in the flow. But routing 17,405 released nets around the fixed
-wires of the others cost setup: -193.2 ps at SS against -164.4 ps when
-every net is routed again (run 25), and 750 slew pins against 645. The
-top's stage therefore routes every net again from the kept guides
-(`LBS_HELD_ALL=1`, run 41), and the tile keeps the held route. The build
-folder's top is run 40's until run 41 has ended; run 29's database is no
+fixed in the flow. Its setup read -193.2 ps at SS against run 29's
+-164.4 ps, with 750 slew pins against 645. Run 41 routed every net of the
+same repaired database again from the kept guides and read -192.5 ps and
+706 slew pins on the stage's extraction, so the loss comes from run 36's
+repair on the views with the input slew limit, not from the route. The
+top's stage now routes every net again (`LBS_HELD_ALL=1`), which converged
+with six iterations to spare where the held route was clean only at its
+last, and the tile keeps the held route. The build folder's top is run
+41's, which has not been through the sign-off; run 29's database is no
 longer in it, and its figures stand in the records. Run 39 added netlist
 timing to the integration trial, which then passed all 11 parts on run
 29's views and stopped on run 40's four unrouted nets.
