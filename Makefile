@@ -29,7 +29,7 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys 
 .PHONY: all synth place scan cts route final views synth-tile synth-top \
         floorplan-tile floorplan-top place-tile place-top scan-tile scan-top \
         cts-tile cts-top route-tile route-top final-tile final-top views-tile \
-        eco-tile eco-top abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
+        eco-tile eco-top eco2-top abstract-tile model ci ci-flow check-floorplan clean-tile clean-top FORCE
 
 all: place
 
@@ -54,6 +54,7 @@ cts-top:        $(BUILD)/lbs_top/cts.odb
 route-tile:     $(BUILD)/lbs_tile/route.odb
 eco-tile:       $(BUILD)/lbs_tile/eco.odb
 eco-top:        $(BUILD)/lbs_top/eco.odb
+eco2-top:       $(BUILD)/lbs_top/eco2.odb
 route-top:      $(BUILD)/lbs_top/route.odb
 final-tile:     $(BUILD)/lbs_tile/final.odb
 final-top:      $(BUILD)/lbs_top/final.odb
@@ -360,14 +361,16 @@ lbs_top_EXTRA_FINAL_SETTINGS   = flow/lbs_top/config.mk:Finishing flow/route/fin
 # the routed database (eco-tile) is not in the main flow: in run 33 it met
 # hold in every mode and the slew limit, but the nets of many loads that it
 # changed came out slower from their new routes, and setup fell to -62 ps.
-# The top's (eco-top, run 21) is.
+# The top's (eco-top, run 21) is. Its second round (eco2-top) is not: run
+# 42 brought the repair's own estimate from -192.5 to -164.3 ps at SS, and
+# its held route was stopped before it ended.
 lbs_tile_ROUTED                = route
 lbs_top_ROUTED                 = eco
 
-# The repair on the routed database: the tile's general one in one
-# session, and the top's with its clock balance in three sessions of one
-# corner each (top_eco.tcl gives the reasons), read against the routed
-# tile's views as sign-off reads them
+# The repair on the routed database in three sessions of one corner each:
+# the tile's general one (eco.tcl gives the reasons), and the top's with its
+# clock balance (top_eco.tcl), read against the routed tile's views as
+# sign-off reads them
 lbs_tile_ECO_SCRIPT            = flow/eco/eco.tcl
 lbs_top_ECO_SCRIPT             = flow/eco/top_eco.tcl
 lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
@@ -375,36 +378,88 @@ lbs_top_ECO_PREREQUISITES      = $(BUILD)/lbs_tile/views/lbs_tile.lef
 # with more iterations to spare than the held route (held_route.py)
 lbs_tile_HELD_OPTIONS          =
 lbs_top_HELD_OPTIONS           = LBS_HELD_ALL=1
+lbs_tile_ECO_INPUTS            = flow/eco/wire_ratio.py
+# The second round changes few nets, and holds every other wire; the nets
+# at the channel mouths are routed with them (run 40)
+lbs_top_HELD2_OPTIONS          = LBS_HELD_MOUTH_MASTER=lbs_tile
 lbs_top_ECO_INPUTS             = $(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
                                  $(BUILD)/lbs_tile/views/lbs_tile_fast.lib \
                                  "flow/lbs_top/config.mk:Repair on the routed database"
 
+TILE_ECO         = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
+                     LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
 TILE_ECO_REPORTS = $(BUILD)/lbs_tile/reports/eco
-lbs_tile_ECO_REPAIR_RUN = $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_repair,LBS_ECO_PHASE=repair \
-                            LBS_ECO_INPUT=$(BUILD)/lbs_tile/route.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
+lbs_tile_ECO_REPAIR_RUN = $(call TILE_ECO,setup,slow,$(BUILD)/lbs_tile/route.odb,$(TILE_ECO_REPORTS)/setup.odb) && \
+                          $(call TILE_ECO,hold,fast,$(TILE_ECO_REPORTS)/setup.odb,$(TILE_ECO_REPORTS)/hold.odb) && \
+                          $(call TILE_ECO,route,slow,$(TILE_ECO_REPORTS)/hold.odb,)
 lbs_tile_ECO_ROUTE_RUN  = $(call orfs_run,lbs_tile,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
-                            $(lbs_tile_HELD_OPTIONS)) && \
+                            LBS_ECO_ROUTED=$(BUILD)/lbs_tile/route.odb $(lbs_tile_HELD_OPTIONS)) && \
                           $(call orfs_run,lbs_tile,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TILE_ECO_REPORTS)/held \
-                            LBS_ECO_INPUT=$(TILE_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb) && \
+                            LBS_ECO_INPUT=$(TILE_ECO_REPORTS)/repaired.odb LBS_ECO_ROUTED=$(BUILD)/lbs_tile/route.odb \
+                            LBS_ECO_OUTPUT=$(BUILD)/lbs_tile/eco.tmp.odb) && \
                           $(call orfs_run,lbs_tile,flow/eco/eco.tcl,eco_report,LBS_ECO_PHASE=report \
                             LBS_ECO_INPUT=$(BUILD)/lbs_tile/eco.tmp.odb LBS_ECO_REPORTS=$(TILE_ECO_REPORTS))
 
-TOP_ECO          = $(call orfs_run,lbs_top,flow/eco/top_eco.tcl,eco_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
-                     LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(BUILD)/lbs_top/reports/eco \
+# A session of the top's repair: phase, corner, input, output, and for a
+# later round its name and settings
+TOP_ECO          = $(call orfs_run,lbs_top,flow/eco/top_eco.tcl,eco$(5)_$(1),LBS_ECO_PHASE=$(1) CORNERS=$(2) \
+                     LBS_ECO_INPUT=$(3) LBS_ECO_OUTPUT=$(4) LBS_ECO_REPORTS=$(BUILD)/lbs_top/reports/eco$(5) \
                      LBS_SLOW_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_slow.lib \
-                     LBS_FAST_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_fast.lib)
+                     LBS_FAST_BLOCK_LIBS=$(BUILD)/lbs_tile/views/lbs_tile_fast.lib $(6))
 TOP_ECO_REPORTS  = $(BUILD)/lbs_top/reports/eco
 lbs_top_ECO_REPAIR_RUN = $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/route.odb,$(TOP_ECO_REPORTS)/balanced.odb) && \
                    $(call TOP_ECO,hold,fast,$(TOP_ECO_REPORTS)/balanced.odb,$(TOP_ECO_REPORTS)/hold.odb) && \
                    $(call TOP_ECO,route,slow,$(TOP_ECO_REPORTS)/hold.odb,)
 lbs_top_ECO_ROUTE_RUN  = $(call orfs_run,lbs_top,flow/eco/held_route.py,eco_held_route,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held \
-                     $(lbs_top_HELD_OPTIONS)) && \
+                     LBS_ECO_ROUTED=$(BUILD)/lbs_top/route.odb $(lbs_top_HELD_OPTIONS)) && \
                    $(call orfs_run,lbs_top,flow/eco/import_routes.py,eco_import,LBS_ECO_HELD=$(TOP_ECO_REPORTS)/held \
-                     LBS_ECO_INPUT=$(TOP_ECO_REPORTS)/repaired.odb LBS_ECO_OUTPUT=$(BUILD)/lbs_top/eco.tmp.odb) && \
+                     LBS_ECO_INPUT=$(TOP_ECO_REPORTS)/repaired.odb LBS_ECO_ROUTED=$(BUILD)/lbs_top/route.odb \
+                     LBS_ECO_OUTPUT=$(BUILD)/lbs_top/eco.tmp.odb) && \
                    $(call TOP_ECO,report,slow,$(BUILD)/lbs_top/eco.tmp.odb,)
 
 $(eval $(call level_rules,lbs_tile))
 $(eval $(call level_rules,lbs_top))
+
+# Second repair round of the top, on the routed and repaired database (run
+# 42): the same sessions, with the wire estimate scaled to what the first
+# round's route gave, pads on early registers at failing endpoints and
+# every changed net's estimate read in the later sessions (top_eco.tcl),
+# and a held route of the nets that it changed
+TOP_ECO2_REPORTS  = $(BUILD)/lbs_top/reports/eco2
+TOP_ECO2_SETTINGS = LBS_ECO_WIRE_RATIO=$(TOP_ECO2_REPORTS)/wire_ratio.txt LBS_ECO_EARLY_PADS=1 \
+                    LBS_ECO_ESTIMATE_CHANGED=1
+
+$(BUILD)/lbs_top/eco2_repair.stamp: $(BUILD)/lbs_top/eco.odb FORCE
+	$(STAMP) $@ $< $(TOP_ECO_REPORTS)/route_estimate.spef $(TOP_ECO_REPORTS)/after.spef \
+	  $(lbs_top_SDC) $(lbs_top_ECO_SCRIPT) flow/eco/wire_ratio.py flow/eco/eco_common.tcl \
+	  flow/common/mode_repair.tcl flow/common/reset_delays.tcl flow/scripts/load_level.tcl \
+	  flow/common/supplies.tcl $(lbs_top_ECO_INPUTS) flow/lbs_top/config.mk:Design \
+	  flow/common/platform.mk:Design flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" \
+	  =SIGNOFF_MODE=$(SIGNOFF_MODE) "=$(TOOL_VERSIONS)" "=$(TOP_ECO2_SETTINGS)"
+
+$(TOP_ECO2_REPORTS)/repaired.odb: $(BUILD)/lbs_top/eco2_repair.stamp
+	rm -f $@
+	mkdir -p $(TOP_ECO2_REPORTS)
+	python3 flow/eco/wire_ratio.py $(TOP_ECO_REPORTS)/route_estimate.spef $(TOP_ECO_REPORTS)/after.spef \
+	  > $(TOP_ECO2_REPORTS)/wire_ratio.txt
+	{ $(call TOP_ECO,balance,slow,$(BUILD)/lbs_top/eco.odb,$(TOP_ECO2_REPORTS)/balanced.odb,2,$(TOP_ECO2_SETTINGS)) && \
+	  $(call TOP_ECO,hold,fast,$(TOP_ECO2_REPORTS)/balanced.odb,$(TOP_ECO2_REPORTS)/hold.odb,2,$(TOP_ECO2_SETTINGS)) && \
+	  $(call TOP_ECO,route,slow,$(TOP_ECO2_REPORTS)/hold.odb,,2,$(TOP_ECO2_SETTINGS)); } || { rm -f $@; exit 1; }
+	test -s $@
+
+$(BUILD)/lbs_top/eco2.stamp: $(TOP_ECO2_REPORTS)/repaired.odb FORCE
+	$(STAMP) $@ $< $(lbs_top_ECO_SCRIPT) flow/eco/eco_common.tcl flow/eco/held_route.py flow/eco/import_routes.py \
+	  flow/scripts/load_level.tcl flow/lbs_top/config.mk:Design flow/common/platform.mk:Design \
+	  flow/common/platform.mk:Routing "=$(PNR_DONT_USE)" "=$(TOOL_VERSIONS)" "=$(lbs_top_HELD2_OPTIONS)"
+
+$(BUILD)/lbs_top/eco2.odb: $(BUILD)/lbs_top/eco2.stamp
+	$(call orfs_run,lbs_top,flow/eco/held_route.py,eco2_held_route,LBS_ECO_HELD=$(TOP_ECO2_REPORTS)/held \
+	  LBS_ECO_ROUTED=$(BUILD)/lbs_top/eco.odb $(lbs_top_HELD2_OPTIONS))
+	$(call orfs_run,lbs_top,flow/eco/import_routes.py,eco2_import,LBS_ECO_HELD=$(TOP_ECO2_REPORTS)/held \
+	  LBS_ECO_INPUT=$(TOP_ECO2_REPORTS)/repaired.odb LBS_ECO_ROUTED=$(BUILD)/lbs_top/eco.odb \
+	  LBS_ECO_OUTPUT=$(BUILD)/lbs_top/eco2.tmp.odb)
+	$(call TOP_ECO,report,slow,$(BUILD)/lbs_top/eco2.tmp.odb,,2,$(TOP_ECO2_SETTINGS))
+	mv $(BUILD)/lbs_top/eco2.tmp.odb $@
 
 # Thread count of each stage. The placer, the tree and the router give
 # other results at another thread count, so every stage that makes a
@@ -420,6 +475,7 @@ $(addprefix $(BUILD)/lbs_tile/,$(TILE_STAGES)): private NUM_CORES = 8
 $(addprefix $(BUILD)/lbs_top/,$(TOP_STAGES)):   private NUM_CORES = 6
 $(BUILD)/lbs_top/route.odb:                      private NUM_CORES = 12
 $(BUILD)/lbs_top/reports/eco/repaired.odb $(BUILD)/lbs_top/eco.odb $(BUILD)/lbs_top/final.odb: private NUM_CORES = 8
+$(BUILD)/lbs_top/reports/eco2/repaired.odb $(BUILD)/lbs_top/eco2.odb: private NUM_CORES = 8
 
 # ----------------------------------------------------------------------------
 # Tile views
