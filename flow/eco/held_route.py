@@ -216,36 +216,61 @@ for name in route_set:
         odb.dbWire_destroy(net.getWire())
 
 # Held nets
+# The repair sessions' extraction orders every wire into one path through
+# its vias, and read back from the DEF such a path loses the end of its last
+# segment, so the first round holds each net at the shapes of the routed
+# database that the stage started from (LBS_ECO_ROUTED), which the import
+# gives it again. Held at the DEF's shapes, run 43's tile came out with a
+# short between two clock nets once the import had put the routed shapes
+# back.
 start = time.time()
 held = 0
 shapes = 0
+routed_block = None
+if round_number == 1 and not route_all:
+    routed = odb.dbDatabase.create()
+    odb.read_db(routed, os.environ["LBS_ECO_ROUTED"])
+    routed_block = routed.getChip().getBlock()
+scratch_tech = block.getTech()
 for net in list(block.getNets()):
     if not signal(net) or net.getName() in route_set:
         continue
     wire = net.getWire()
     if wire is None:
         continue
+    held_wire = wire
+    if routed_block is not None:
+        routed_net = routed_block.findNet(net.getName())
+        if routed_net is None or routed_net.getWire() is None:
+            fail("held net %s has no wire in %s" % (net.getName(), os.environ["LBS_ECO_ROUTED"]))
+        held_wire = routed_net.getWire()
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
-    paths.begin(wire)
+    paths.begin(held_wire)
     while paths.getNextPath(path):
         while paths.getNextShape(path_shape):
             shape = path_shape.shape
             if shape.isVia():
                 x, y = shape.getViaXY()
-                via = shape.getTechVia()
+                if shape.getTechVia() is not None:
+                    via = scratch_tech.findVia(shape.getTechVia().getName())
+                else:
+                    via = block.findVia(shape.getVia().getName())
                 if via is None:
-                    via = shape.getVia()
+                    fail("net %s: via of the routed database not in the DEF" % net.getName())
                 odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                layer = scratch_tech.findLayer(shape.getTechLayer().getName())
+                odb.dbSBox_create(swire, layer, shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
+if routed_block is not None:
+    odb.dbDatabase.destroy(routed)
 print("held_route: round %d, %d nets held as %d special shapes, %d nets to route, %.0f s"
       % (round_number, held, shapes, len(route_set), time.time() - start))
 

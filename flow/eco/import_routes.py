@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Reads changed.txt, routed_nets.txt and each round's DEF from the folder
-# LBS_ECO_HELD and the repaired database LBS_ECO_INPUT, and writes
-# LBS_ECO_OUTPUT. Every other net keeps the wires that it had.
+# LBS_ECO_HELD, the repaired database LBS_ECO_INPUT and the routed database
+# that the stage started from, LBS_ECO_ROUTED, and writes LBS_ECO_OUTPUT.
+# Every other net takes its wires from LBS_ECO_ROUTED.
 
 import os
 import re
@@ -18,6 +19,23 @@ from openroad import Design, Tech
 def fail(message):
     print("import_routes: FAIL, " + message)
     sys.exit(1)
+
+
+def wire_shapes(wire):
+    shapes = set()
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.add((via.getName(),) + tuple(shape.getViaXY()))
+            else:
+                shapes.add((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
 
 
 def read_routes(path, names):
@@ -134,8 +152,8 @@ for number in sorted(set(last_round.values())):
     names = set(name for name, last in last_round.items() if last == number)
     routes.update(read_routes(path, names))
 
-lengths = {net.getName(): net.getWire().length() for net in block.getNets()
-           if net.getWire() is not None and net.getName() not in last_round}
+held = sorted(net.getName() for net in block.getNets()
+              if net.getWire() is not None and net.getName() not in last_round)
 for name in sorted(last_round):
     net = block.findNet(name)
     if net is None:
@@ -156,11 +174,36 @@ unrouted = sorted(net.getName() for net in block.getNets()
 if unrouted:
     fail("%d signal nets without a wire, such as %s" % (len(unrouted), unrouted[:4]))
 
-kept = sum(1 for net in block.getNets() if net.getName() in lengths and net.getWire() is not None
-           and net.getWire().length() == lengths[net.getName()])
-if kept != len(lengths):
-    fail("%d of %d unchanged nets lost or changed their wires" % (len(lengths) - kept, len(lengths)))
-print("import_routes: %d changed and %d held nets routed in %d rounds, %d vias added, %d other nets unchanged"
+# Held nets
+# The repair sessions' extraction orders every wire into one path through
+# its vias, which splits straight runs at their junctions: the sign-off's
+# routing check then read 16,051 M2 minimum-area and 4,801 corner-spacing
+# violations on run 43's tile, and its GDS lacked the ends of 13 M2 wires.
+# The held nets take their wires again from the routed database, as the
+# router wrote them, and each must give that database's shapes.
+routed = odb.dbDatabase.create()
+odb.read_db(routed, os.environ["LBS_ECO_ROUTED"])
+routed_def = os.path.join(directory, "routed_input.def")
+odb.write_def(routed.getChip().getBlock(), routed_def)
+reference = {}
+for name in held:
+    net = routed.getChip().getBlock().findNet(name)
+    if net is None or net.getWire() is None:
+        fail("held net %s has no wire in %s" % (name, os.environ["LBS_ECO_ROUTED"]))
+    reference[name] = wire_shapes(net.getWire())
+odb.dbDatabase.destroy(routed)
+held_routes = read_routes(routed_def, set(held))
+for name in held:
+    net = block.findNet(name)
+    odb.dbWire_destroy(net.getWire())
+    if not held_routes.get(name):
+        fail("held net %s has no route in %s" % (name, routed_def))
+    encode(net, held_routes[name])
+    if wire_shapes(net.getWire()) != reference[name]:
+        fail("held net %s: its shapes differ from the routed database's" % name)
+os.remove(routed_def)
+kept = len(held)
+print("import_routes: %d changed and %d held nets routed in %d rounds, %d vias added, %d other nets with their routed wires"
       % (len(changed), len(last_round) - len(changed), max(last_round.values()), added_vias, kept))
 
 design.evalTclString("filler_placement $::env(FILL_CELLS)")
