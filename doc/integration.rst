@@ -434,7 +434,11 @@ worst slacks of the netlist timing are listed in the following table. SS
 setup repeats the block's sign-off (-164.4 ps in func, -148.6 ps in
 shift), but hold at FF reads -21.1 ps against its -12.2 ps. None of the
 reported paths passes an SRAM macro. The whole trial took 9.7 minutes, of
-which the four netlist sessions took 110 s.
+which the four netlist sessions took 110 s. On run 41's views all 11 parts
+passed again: the Liberty timing met setup and hold at both corners (SS:
+setup +13.2 ps, hold +98.6 ps; FF: setup +192.7 ps, hold +24.0 ps), and the
+netlist timing read the block's own setup at SS (-192.5 ps in func,
+-57.8 ps in shift) and -31.9 ps of hold at FF.
 
 =====  ======  =========  ==========  =================
 Mode   Corner  Setup WNS  Hold WNS    Time per session
@@ -472,11 +476,14 @@ at commit e987ec6 and by ``make signoff`` at the release commit 076cb52 as
 run 23, with the same figures), at SS unless the table says otherwise.
 Limits are the specification's. These are the figures of the databases
 that the release's views come from. The top's views were written again
-from a later repair of the top (run 29, whose whole sign-off is run 30),
-which reads setup -164.4 ps in func and -148.6 ps in the other modes, hold
-met at SS and -12.2 ps at FF, 645 slew pins, capacitance and port buffers
-met and clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``); the
-integration trial on those views is run 31.
+from later repairs of the top. Run 29 (whose whole sign-off is run 30)
+reads setup -164.4 ps in func and -148.6 ps in the other modes, hold met at
+SS and -12.2 ps at FF, 645 slew pins, capacitance and port buffers met and
+clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``). Run 41, the
+flow's top now (its sign-off without DRC is run 44), reads setup -192.5 ps
+in func, -126.6 ps in bist and -57.8 ps in shift and capture, hold met at
+SS and -23.4 ps at FF, 706 slew pins, and clock slew, capacitance and port
+buffers met (``runs/r30_top_second_round.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -81,4 +81,10 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       mouths                         stopped
 41    top, repair with every net     route         -192.5   --         +5.5    --        0           --          r29_top_route_choice
       routed again
+42    top, second repair round on    route,        -164.3   --         +15.2   --        10,121      --          r30_top_second_round
+      run 41 (estimate)              stopped
+43    tile, repair by corner, held   sign-off,     +2.0     0          +5.7    --        0           --          r30_top_second_round
+      route, routed wires kept       partial
+44    top, run 41's database, every  sign-off      -192.5   -2,436     -23.4   --        0           --          r30_top_second_round
+      check but DRC
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -50,19 +50,19 @@ on the SRAMs' typical-only views or on the tile's timing views are estimates.
 | Tile, every mode at SS and FF, routed | sign-off (again at e987ec6, same figures) | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 12, 7d71a37 |
 | Tile DRC, LVS, routing, equivalence, netlist simulation, crossings | sign-off | pass | run 12, 7d71a37 |
 | Tile static IR at the workload | 0.6% (the tile's share) | missed: 0.70% VDD, 0.88% VSS | run 12, 7d71a37 |
-| Top, every mode at SS and FF, routed | sign-off | missed: setup -164.4 ps at SS in func (103 endpoints), -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met at SS, -12.2 ps at FF (5 endpoints); removal met; clock slew 62.9 ps on 3 pins at TT against 60 ps; port-register skew met; slew over 0.32 ns on 645 pins (worst 1.129 ns); capacitance and port buffers met (run 22: setup -198.3 ps, hold -23.3 and -31.2 ps, 1,320 slew pins, 29.7 fF, `egr2_tready` unbuffered) | run 29 at 680a335; its whole sign-off run 30 at 129be5a gave the same figures |
-| Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.80% VSS (run 13: 5.78% and 12.9%) | runs 19, 21, 22 and 29 |
-| Top equivalence, RTL match, netlist simulation, crossings, grid, power, constraints and exceptions | sign-off | pass (constraints and exceptions in a run of those checks with the clocks) | run 29, 680a335 |
-| Top routing, DRC, LVS | sign-off | pass: each check's own items passed (DRC on 564 drawn windows) | run 30 (run 29's database), 129be5a |
+| Top, every mode at SS and FF, routed | sign-off | missed: setup -192.5 ps at SS in func (73 endpoints), -126.6 ps in bist, -57.8 ps in the scan modes, -74.1 ps at TT, met at FF; hold met at SS, -23.4 ps at FF (2 endpoints); removal met; clock slew and port-register skew met; slew over 0.32 ns on 706 pins (worst 1.161 ns); capacitance and port buffers met. Best so far, run 29 (680a335, its database no longer built): setup -164.4 ps, hold -12.2 ps, 645 slew pins, clock slew 62.9 ps on 3 pins | run 44, the sign-off without DRC of run 41's database (a8ebda9), at 943f10f |
+| Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.80% VSS (run 13: 5.78% and 12.9%) | runs 19, 21, 22, 29 and 44 |
+| Top equivalence, RTL match, netlist simulation, crossings, grid, power, constraints and exceptions | sign-off | pass | run 44 (run 41's database), 943f10f |
+| Top routing, DRC, LVS | sign-off | routing and LVS pass on run 41's database (run 44, DRC not run); all three passed on run 29's (DRC on 564 drawn windows) | runs 44 and 30 |
 | Top goals (die area) | sign-off | pass | run 22, e987ec6 |
 | Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches at most 3.0 um from their flops; trace, hand-off file and shift simulation pass on both routed netlists | runs 12 and 22 |
 | Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 12 |
-| SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 22 |
-| Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.72% (run 19: 18.99%) | runs 12 and 29 |
-| Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.45% VDD, 2.58% VSS; all-BIST 2.84% VDD, 2.53% VSS (top and tile added) | runs 12 and 22 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -331.1 ps at SS in func and bist (through the top's 11.1 kOhm net `net30389`), -148.6 ps in shift and capture, -21.0 ps at FF in func and bist; hold -24.0 ps at SS and -37.0 ps at FF (-25.5 ps in shift) | run 29's netlists, `runs/r26_flat_stitch.rst` |
+| SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 41 |
+| Hold buffers | under 10% of cell area | tile 7.49%; top missed, 18.68% (run 29: 18.72%) | runs 12 and 41 |
+| Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.41% VDD, 2.56% VSS; all-BIST 2.84% VDD, 2.52% VSS (top and tile added), with the activity of netlist simulations of run 41's netlists | runs 12 and 41 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -192.5 ps at SS in func (the top's own worst path), -128.3 ps in bist, -57.8 ps in shift and capture, met at FF; hold -13.4 ps at SS and -46.7 ps at FF, on input ports into tile registers (run 29's netlists: setup -331.1 ps through a tile input at 1,470 ps of slew) | run 41's netlists with run 12's tile |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word listed under C1 escape | run 22 |
-| Integration trial on the views | views agree, trial passes | all 11 parts pass; timing through the Liberty views meets setup and hold at SS and FF (setup +5.9 ps at SS), and the 203 ports without a Liberty arc (the AXI4-Lite side and the scan ports) are timed by the trial's netlist timing with the handed-off netlist, SPEF and mode constraints, whose figures are the block's own (setup -164.4 ps at SS) | run 39 (run 29's views) |
+| Integration trial on the views | views agree, trial passes | all 11 parts pass; timing through the Liberty views meets setup and hold at SS and FF (setup +13.2 ps at SS, hold +24.0 ps at FF), and the 203 ports without a Liberty arc (the AXI4-Lite side and the scan ports) are timed by the trial's netlist timing with the handed-off netlist, SPEF and mode constraints, whose figures are the block's own (setup -192.5 ps at SS, hold -31.9 ps at FF) | run 41's views (run 39: run 29's views) |
 
 ## State
 
@@ -102,55 +102,50 @@ exceptions out of the scan modes (`runs/r19_top_eco_estimates.rst`). The
 open items, with their figures, stand in `signoff/pending` and in the
 Integration Notes, section 10:
 
-- Top timing (run 29, the rebuilt run 25 at 680a335): setup -164.4 ps at SS
-  in func (103 endpoints: BIST result registers of tile 3, second-crossbar
-  data stages, tile 0's crossbar inputs, the TAP, flag stages) and
-  -148.6 ps in bist and the scan modes, -46.2 ps at TT, met at FF; hold met
-  at SS and -12.2 ps at FF (5 endpoints); removal met. Eight attempts have
-  missed this class (runs 19, 21, 22, 24, 25/29, 34, 36 and 40; runs 34
-  and 36 did not complete their held route, and run 40's held route read
-  -193.2 ps). The repair stage
-  reaches -94.9 ps on its own estimate, and routing the nets that it
-  changed costs about 70 ps on paths that it did not touch
-  (`runs/r25_top_signoff.rst`, `runs/r22_top_eco_guides.rst`).
-- Top electrical and clocks (run 29): slew over 0.32 ns on 645 pins (worst
-  1.129 ns at a wire repeater's input; run 22: 1,320 pins); capacitance and
-  port buffers met (run 22: 29.7 fF, `egr2_tready` unbuffered); clock slew
-  62.9 ps on 3 pins at TT (run 22: 98.9 ps on one pin); port-register skew
-  met.
-- Run 30 ran the top's whole sign-off on run 29's database alone (1 h
-  53 min, 26.7 GB at most): routing, LVS and DRC passed, the open items
-  kept run 29's figures, and the record check failed on two figures that
-  run 29 moved (setup slack and wire length), since the run was not made
-  with `--record` and `runs/signoff.csv` still holds run 22's top figures
-  (`runs/r25_top_signoff.rst`).
-- Top hold buffers take 18.72% of cell area against 10% (runs 22 and 29), from the
-  per-mode hold repair with a 40 ps margin on placement parasitics; the
-  repair on the routed database does not yet take out what is more than
-  needed.
-- Static IR: the top reads 1.94% and 1.80% against 1.8% (runs 19 to 29), the
-  tile 0.70% and 0.88% against 0.6% (run 12). At 1.25 times the higher load,
-  with both levels added, the project's check is met (2.84% worst, run 22).
-- Flat timing across both routed netlists of run 29, with one SPEF
-  stitched from both levels: setup -331.1 ps at SS in func and bist (the
-  top's net `net30389` into tile 0 carries about 390 ps of wire) and
-  -148.6 ps in the scan modes, -21.0 ps at FF; hold -24.0 ps at SS and
-  -37.0 ps at FF, worst on the egress ready inputs. Against the top's own
-  sign-off, the port budgets count from another register and the tile's
-  derates are seen (`runs/r26_flat_stitch.rst`). The worst path's tile
-  input reaches 1,470 ps of slew, unseen by the top, because the tile's
-  Liberty view had no input slew limit (run 35); the routed views now carry
-  one, and no top has been routed with it yet.
+- Top timing (run 41, the flow's top, in run 44's sign-off without DRC):
+  setup -192.5 ps at SS in func (73 endpoints: the BIST run flag into
+  tile 3's stages across the strip, tile 3's egress and ingress stages,
+  second-crossbar stages, tile 0's crossbar inputs), -126.6 ps in bist,
+  -57.8 ps in the scan modes, -74.1 ps at TT, met at FF; hold met at SS and
+  -23.4 ps at FF (2 endpoints); removal met. The best figures so far are run
+  29's (680a335, whose repair read the tile views without the input slew
+  limit): -164.4 ps and -12.2 ps. Ten attempts have missed this class (runs
+  19, 21, 22, 24, 25/29, 34, 36, 40, 41 and 42). A third of the failing
+  paths cross the 1,275 um strip in one cycle, and 31 of the 40 worst end
+  at registers clocked 100 to 190 ps before their launching register,
+  derates included (`runs/r30_top_second_round.rst`).
+- Top electrical and clocks (run 44): slew over 0.32 ns on 706 pins (worst
+  1.161 ns at a wire repeater's input; run 29: 645); capacitance, port
+  buffers, clock slew and port-register skew met (run 29's clock slew of
+  62.9 ps on 3 pins is gone).
+- Run 44's routing and LVS passed, and its record check failed on the wire
+  length against `runs/signoff.csv`, which still holds run 22's top; DRC was
+  left out for time (it passed on run 29's database in run 30).
+- Top hold buffers take 18.68% of cell area against 10% (run 41; run 29:
+  18.72%), from the per-mode hold repair with a 40 ps margin on placement
+  parasitics; the repair on the routed database does not yet take out what
+  is more than needed.
+- Static IR: the top reads 1.94% and 1.80% against 1.8% (runs 19 to 44, one
+  grid), the tile 0.70% and 0.88% against 0.6% (run 12). At 1.25 times the
+  higher load, with both levels added, the project's check is met (2.84%
+  worst, run 41's netlist activity).
+- Flat timing across both routed netlists (run 41's top on run 12's tile),
+  with one SPEF stitched from both levels: setup -192.5 ps at SS, the top's
+  own worst path (run 29's netlists read -331.1 ps through a tile input at
+  1,470 ps of slew, which the tile's views now limit to 320 ps), met at FF;
+  hold -13.4 ps at SS and -46.7 ps at FF on input ports into tile
+  registers, whose budgets the flat check counts from the mean latency of
+  all registers (`runs/r26_flat_stitch.rst`).
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
-  skew and slew on 22 pins (run 12). Its repair on the routed database met
-  hold and slew but left setup at -70 ps after rerouting the whole tile (run
-  18) and at -62 ps after rerouting only the changed nets (runs 33 and 37).
-  A second repair pass on that result stops in the resizer (run 37).
+  skew and slew on 22 pins (run 12). Its repair by corner (run 43, not the
+  flow's database) met setup (+2.0 ps), hold (+5.7 ps at FF) and slew in
+  the sign-off, but its held route left 479 routing rule violations and one
+  short between the held and the routed nets.
 - The Liberty views give no arc for the 204 ports of the AXI4-Lite side
   and the scan ports. The integration trial times them with the handed-off
-  netlist, SPEF and mode constraints (run 39, all 11 parts pass on run 29's
-  views), where hold at FF reads -21.1 ps on an egress ready input against
-  the top's own -12.2 ps.
+  netlist, SPEF and mode constraints (all 11 parts pass on run 41's views),
+  where hold at FF reads -31.9 ps on an egress ready input against the
+  top's own -23.4 ps.
 - The memory BIST misses some couplings inside a word (design review C1),
   and a BIST start right after a core reset can be lost (C3).
 - Test pins that face a channel (`test_mode`) stay on the tile's west edge;
@@ -255,11 +250,30 @@ same repaired database again from the kept guides and read -192.5 ps and
 repair on the views with the input slew limit, not from the route. The
 top's stage now routes every net again (`LBS_HELD_ALL=1`), which converged
 with six iterations to spare where the held route was clean only at its
-last, and the tile keeps the held route. The build folder's top is run
-41's, which has not been through the sign-off; run 29's database is no
-longer in it, and its figures stand in the records. Run 39 added netlist
-timing to the integration trial, which then passed all 11 parts on run
-29's views and stopped on run 40's four unrouted nets.
+last, and the tile keeps the held route. Run 39 added netlist timing to
+the integration trial, which then passed all 11 parts on run 29's views
+and stopped on run 40's four unrouted nets.
+
+Runs 42 to 44 (`runs/r30_top_second_round.rst`) went after the gap
+between the repair's estimate and the routed result. The estimate that the
+repair gives each net it adds or changes read the routed wires 29% light in
+capacitance on run 41 (`flow/eco/wire_ratio.py`), and the later repair
+sessions had timed the nets that an earlier session added as bare pins,
+since a SPEF read replaces every net's parasitics. A second repair round on
+the routed top (`make eco2-top`, run 42) scales the estimate by the ratios
+of the round before, pads early registers at failing endpoints and reads
+every changed net's estimate; its own estimate went from -192.5 to
+-164.3 ps at SS, and its held route was stopped for time, so the round is
+not in the main flow. A trial that moved the BIST stages of tile 3 to the
+middle of their hop by ECO stopped on a dont_touch lockup latch; those
+stages belong at placement. The tile's repair now runs one corner a session
+with the same estimate (run 43). The held route and the import now keep the
+routed database's wires for every net that they hold, since the repair
+sessions' extraction had split them into ordered segments, which broke the
+routing check and LVS of the tile. Run 44 signed off run 41's top without
+DRC. On the tile, the repair by corner met setup, hold and slew in the
+sign-off, but the held route left 479 spacing violations and a short, so
+the tile stays at run 12 until a route of every net again is tried.
 
 The flat timing check now reads one SPEF stitched from both levels
 (`flow/signoff/spef_stitch.py`, `runs/r26_flat_stitch.rst`). With the two
@@ -270,15 +284,15 @@ and the on-chip variation inside the tile, which the tile's Liberty view
 leaves out (about 17 ps at its pins).
 
 `make ci` took 11.7, 15, 11.5, 14.5, 13.3, 14.4, 14.3, 17.6, 19.9, 20.7,
-19.5, 17.2, 17.0, 12.7, 12.1 and 15.0 minutes on clean clones of 89d9d42,
-e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718, 9b8ea31, 694634d, 8543803,
-a891b88, be4c940, 4b3f041, 935f14e, 2dd775f, bc1e708 and 83e87b3 with an
-empty home folder (13 steps
+19.5, 17.2, 17.0, 12.7, 12.1, 15.0, 14 and 17.6 minutes on clean clones of
+89d9d42, e3e4dd6, 9a0809e, 3333b2a, 7d6b349, 1c12718, 9b8ea31, 694634d,
+8543803, a891b88, be4c940, 4b3f041, 935f14e, 2dd775f, bc1e708, 83e87b3,
+8c28452 and 943f10f with an empty home folder (13 steps
 passed each time, 14 from 935f14e on, which added the views' slew-limit
 test), against an aim of
 20; the runs from 694634d on shared the machine with a detailed route,
 trial sessions, the rebuild of run 26, run 28's detailed route, a held
-route or run 41's route of the whole top.
+route, run 41's route of the whole top or run 44's sign-off.
 
 ## Use
 
