@@ -232,6 +232,8 @@ tile therefore holds beat 0 in its output register in a cycle with ``rot`` odd
 receives beat 0 in a cycle with ``rot`` even. ``valid`` is 1 on both beats,
 ``last`` is 1 on beat 1 only, and ``side`` carries the same value on both
 beats. A link that carries no cell in a slot has ``valid`` 0 on both beats.
+A BIST start or a core reset can cut a cell after beat 0, and every receiving
+tile discards that beat.
 
 The crossbar A sideband holds the source tile, the four 4-bit sequence numbers
 (destination tile ``d`` in bits ``4*d+3:4*d`` of ``sequence``) and the 16-bit
@@ -248,9 +250,9 @@ Every intermediate drives ``mid_full_out`` from a register: bit ``d`` is 1 while
 pointer queue ``d`` holds at least ``QUEUE_DEPTH - 6`` entries, and bit 4 is 1
 while at least 122 of the 128 cell buffer entries are allocated. The top
 carries the flags to every tile through a source and a destination stage, as a
-crossbar link, so the flags of intermediate ``m`` appear in
-``peer_full_in[5*m+4:5*m]`` of every tile three cycles after they leave the
-output register. An ingress may send a cell to intermediate ``m`` in a slot only
+crossbar link, so the flags that intermediate ``m`` holds in ``mid_full_out``
+in cycle ``c`` are in ``peer_full_in[5*m+4:5*m]`` of every tile in cycle
+``c+2``. An ingress may send a cell to intermediate ``m`` in a slot only
 if, in the cycle in which it loads beat 0 into its output register, the
 registered flags show intermediate ``m``'s buffer bit clear and the queue bit
 clear for every destination tile of the cell. The Design Plan derives the
@@ -264,7 +266,8 @@ a cell takes one credit from each destination tile in its fanout, and a cell
 waits until all of them have a credit. Each egress pulses ``credit_out[s]`` for
 one cycle when it releases a cell from source ``s``. The top carries
 ``credit_out[s]`` of egress ``d`` to ``credit_in[d]`` of tile ``s`` through
-three registers, as a crossbar link. At most 16 cells from one source are
+three registers, as a crossbar link. A pulse in ``credit_out`` in cycle ``c``
+is in ``credit_in`` in cycle ``c+2``. At most 16 cells from one source are
 outstanding at one egress, so the 4-bit sequence number never aliases in the
 reorder buffer.
 
@@ -273,8 +276,9 @@ reorder buffer.
 
 An ingress requests a lookup with a one-cycle ``lookup_req_valid`` and the
 group ID, at most once in four cycles. The top returns the bitmap with a
-one-cycle ``lookup_rsp_valid``, in request order, between 6 and 16 cycles after
-the request left the tile's register. Group table copy 0 serves tiles 0 and 1
+one-cycle ``lookup_rsp_valid``, in request order. ``lookup_rsp_valid`` is 1 at
+the tile's pin between 6 and 16 cycles after the cycle in which
+``lookup_req_valid`` is 1. Group table copy 0 serves tiles 0 and 1
 and copy 1 serves tiles 2 and 3. When both tiles of a copy present a request in
 the same cycle, the lower tile is served first and the other one cycle later.
 
@@ -299,7 +303,9 @@ Reset              Effect alone                                                M
                    the group table, the AXI4-Lite registers and the
                    BIST results.
 ``lite_rst_n``     Returns the AXI4-Lite interface to idle and abandons an     8 ``lite_clk`` cycles
-                   access in progress, without a response. Traffic goes on.    with ``lite_clk`` running
+                   access in progress, without a response. An abandoned        with ``lite_clk`` running
+                   ``GROUP`` write may or may not take effect. Traffic
+                   goes on.
 ``trst_n``         Resets the TAP to Test-Logic-Reset and clears the BIST      2 ``tck`` cycles and 4
                    done flag and results.                                       ``core_clk`` cycles
 =================  =========================================================  ==========================
@@ -343,7 +349,9 @@ new entry while tiles 2 and 3 still see the old one, or the reverse; that
 order is free. An AXI4-Lite read and write of the same register that are both
 pending are served in the order in which their address handshakes completed,
 the write first when both completed in the same cycle. While BIST runs, a
-``GROUP`` access answers SLVERR and changes nothing.
+``GROUP`` access answers SLVERR and changes nothing. An access that meets the
+start or the end of a run is served as inside or as outside it, and the run
+overwrites a write served before it.
 
 8 Memory BIST and test access port
 ==================================
@@ -392,8 +400,8 @@ table must be written again, and a core reset is the usual next step.
 When a run starts, every tile discards the cells that it holds, as a core
 reset does: the ingress cell buffers, the intermediate cell buffers and
 queues, the reorder buffers and the egress output buffer. Credits, sequence
-numbers and the expected sequence numbers return to their reset values. Two
-exceptions keep the streams legal. An egress cell whose first beat is offered
+numbers and the expected sequence numbers return to their reset values. The
+counters keep counting. Two exceptions keep the streams legal. An egress cell whose first beat is offered
 (``egr<i>_tvalid`` 1) when the run starts is completed. An ingress cell whose
 first beat was accepted before the run is accepted to its fourth beat, during
 or after the run, and discarded. Apart from those beats, every

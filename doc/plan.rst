@@ -163,7 +163,8 @@ and the channel mask per entry in flops. A copy whose ``dest`` differs from
 entry of its expected sequence number is valid. At most one cell is released
 per slot, in cycle 0, chosen round-robin among the ready sources, and only
 if the three-cell output FIFO has room for the whole cell, counting cells
-still being read. Beat 0 is read in the odd cycle and beat 1 in the next even
+still being read. A cell leaves the FIFO when its last beat moves into the
+output register. Beat 0 is read in the odd cycle and beat 1 in the next even
 cycle, opposite to the writes. A release clears the valid bit, increments the
 expected sequence number and pulses ``credit_out[source]``. No release starts
 while ``bist_mode`` is 1.

@@ -154,8 +154,8 @@ Top, tile included     48              878 to 879      49
 The TAP runs on ``tck`` in all modes, asynchronous to ``core_clk``, at up to
 50 MHz. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``.
 ``tdo`` changes on the falling edge in Shift-IR and Shift-DR and holds its
-value in the other states. It is a plain output, not tri-stated, and reads
-0 after a TAP reset.
+value in the other states. It is a plain output, not tri-stated. It reads 0
+after ``trst_n``, and keeps its value over a reset by ``tms``.
 
 ``trst_n`` is asynchronous. It reaches the TAP through a reset synchronizer
 on ``tck`` and the BIST result registers through a second one on
@@ -394,7 +394,9 @@ Start during core reset      Unchanged                 Cleared            No run
 
 A core reset does not clear done or the results, because the usual step
 after a run is a core reset. A core reset during a run stops the engines,
-and done stays 0 until the next start. A TAP reset clears done and the
+and done stays 0 until the next start. A core reset whose pin falls in the
+last four ``core_clk`` cycles of a run can let the run finish, with done set
+and the results final. A TAP reset clears done and the
 results but does not stop a run. Done then rises at the end of that run only
 if ``trst_n`` has been released by then.
 
