@@ -84,7 +84,7 @@ CI_LEVELS      = lbs_tile lbs_top
 CI_STEP        = $(LBS_ROOT)/flow/scripts/ci_step.sh
 CI_FLOW_CHECKS = $(addprefix ci-checks-,$(CI_MODES)) ci-floorplan ci-place-report
 
-.PHONY: ci-signoff ci-early ci-early-lbs_tile ci-early-lbs_top ci-place ci-views $(CI_FLOW_CHECKS)
+.PHONY: ci-signoff ci-early ci-early-lbs_tile ci-early-lbs_top ci-place ci-views ci-hold-buffers $(CI_FLOW_CHECKS)
 
 ci: ci-signoff ci-flow ci-early
 
@@ -112,11 +112,15 @@ ci-early-lbs_top:
 	$(CI_STEP) early-lbs_top signoff run signoff/lbs_top.toml --early $(BUILD)/lbs_top/synth.v \
 	  --out $(BUILD)/signoff/lbs_top.early -j 4
 
-ci-flow: $(CI_FLOW_CHECKS) ci-views
+ci-flow: $(CI_FLOW_CHECKS) ci-views ci-hold-buffers
 
 # The tile view's slew limit script on a small view and damaged ones
 ci-views:
 	$(CI_STEP) views-slew-limit tests/views/slew_limit.sh
+
+# The hold-buffer check on small databases of known hold area
+ci-hold-buffers:
+	$(CI_STEP) hold-buffers tests/hold_buffers/run.sh
 
 ci-place:
 	$(CI_STEP) flow-synth-tile $(MAKE) --no-print-directory synth-tile
