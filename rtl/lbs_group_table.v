@@ -89,6 +89,8 @@ module lbs_group_table (
   wire [15:0] lookup_group;
   wire [1:0]  access_now;
   reg  [1:0]  access_need;
+  reg         access_write_q;
+  wire        access_split;
 
   genvar k;
 
@@ -105,6 +107,9 @@ module lbs_group_table (
     end
   endgenerate
 
+  // A write with one copy done and the other still owed
+  assign access_split = access_write_q & (access_need[0] ^ access_need[1]);
+
   always @(posedge clk) begin
     if (rst_west) begin
       hold_valid <= 2'b00;
@@ -120,7 +125,6 @@ module lbs_group_table (
   // Memory access stage
   // --------------------------------------------------------------------------
 
-  reg         access_write_q;
   reg  [7:0]  access_index_q;
   reg  [31:0] access_wdata_q;
 
@@ -135,8 +139,8 @@ module lbs_group_table (
 
   always @(posedge clk) begin
     if (rst_west) begin
-      memory_ce          <= 2'b00;
-      memory_we          <= 2'b00;
+      memory_ce          <= access_now & {2{access_split}};
+      memory_we          <= access_now & {2{access_split}};
       memory_lookup      <= 2'b00;
       memory_access      <= 2'b00;
       memory_access_read <= 1'b0;
@@ -287,6 +291,12 @@ module lbs_group_table (
   // operands stable, until access_ack is seen. A core reset clears the state
   // here but not the request, so an accepted write is done again after the
   // reset and then answered.
+  //
+  // A write that has updated one copy finishes the other in the first
+  // cycles of a core reset, once the lookups have stopped, because an
+  // AXI4-Lite reset can withdraw the request before the core reset ends.
+  // The owed bit is kept as need & lookup_now, the same as need &
+  // ~access_now, so that an unknown state at power-up clears too.
   reg        access_req_q;
   reg        busy;
   reg        ack;
@@ -302,7 +312,7 @@ module lbs_group_table (
       busy         <= 1'b0;
       ack          <= 1'b0;
       error        <= 1'b0;
-      access_need  <= 2'b00;
+      access_need  <= access_need & lookup_now & {2{access_split}};
     end else begin
       access_req_q <= access_req;
       if (access_start) begin

@@ -214,6 +214,17 @@ module lbs_tb;
   logic            s_lite_clk;
   logic            s_lite_clk_before;
 
+  // lite_clk_out rising edges since lite_rst_n last fell, while it is low
+  int              lite_low_edges = 0;
+
+  // copies of one group, by ingress and egress, against the bitmap read back
+  int              watch_group = -1;
+  logic [15:0]     watch_bitmap;
+  string           watch_what;
+  int              watch_copies [4][4];
+  logic [3:0]      watch_mask   [4][4];
+  bit              watch_wrong  [4];
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -228,6 +239,9 @@ module lbs_tb;
     #(3.7);
     forever #(10.0) tck = ~tck;
   end
+
+  always @(negedge lite_rst_n) lite_low_edges = 0;
+  always @(posedge lite_clk_out) if (lite_rst_n === 1'b0) lite_low_edges++;
 
   // ==========================================================================
   // Core cycle loop
@@ -320,6 +334,13 @@ module lbs_tb;
       if (s_egr_tvalid[p] && egr_tready[p]) egr_offered[p] = -1;
     end
 
+    // first beats of the watched group's copies, ahead of the model's check
+    if (watch_group >= 0 && !core_void)
+      for (int e = 0; e < 4; e++)
+        if (s_egr_tvalid[e] && egr_tready[e] && !sink[e].have_first && s_egr_tdata[e][63:48] == CELL_MAGIC &&
+            s_egr_tdata[e][47:40] == 8'(watch_group))
+          watch_copy(int'(s_egr_tdata[e][33:32]), e, s_egr_tuser[e]);
+
     for (int p = 0; p < 4; p++) begin
       source[p].step(ing_tvalid[p] && s_ing_tready[p], core_void);
       sink[p].step(s_egr_tvalid[p], s_egr_tdata[p], s_egr_tuser[p], s_egr_tlast[p], core_void);
@@ -343,6 +364,18 @@ module lbs_tb;
       ing_tuser[p]  = source[p].user;
       ing_tlast[p]  = source[p].last;
       egr_tready[p] = sink[p].ready;
+    end
+  endfunction
+
+  // Every copy must carry the channel mask of the bitmap read back
+  function automatic void watch_copy(input int source, input int egress, input logic [3:0] mask);
+    logic [3:0] expected = watch_bitmap[4*egress +: 4];
+    watch_copies[source][egress]++;
+    watch_mask[source][egress] = mask;
+    if (mask != expected && !watch_wrong[source]) begin
+      watch_wrong[source] = 1;
+      fail($sformatf("%s: GROUP[%0d] reads bitmap %04h, but a cell of ingress %0d left egress %0d with channel mask %h, not %h",
+                     watch_what, watch_group, watch_bitmap, source, egress, mask, expected));
     end
   endfunction
 
@@ -1584,6 +1617,358 @@ module lbs_tb;
   endtask
 
   // ==========================================================================
+  // Test: group_resets
+  // ==========================================================================
+
+  // A GROUP write that both resets abandon may take effect or not, but both
+  // copies of the table must keep one value, the one that a read returns
+  // (Interface Specification, sections 6 and 7). Each case takes a write
+  // while lookups keep both copies busy, asserts the resets 0 to 7 core_clk
+  // cycles after the later of its AW and W handshakes, reads the entry back
+  // and then sends cells of the group on every ingress port.
+
+  localparam int REPORT_GROUP     = 241;
+  localparam int BACKGROUND       = 4;
+  localparam int TRAIN_CELLS      = 24;
+  localparam int WATCH_CELLS      = 2;
+  localparam int ORDER_TOGETHER   = 0;
+  localparam int ORDER_LITE_LATER = 1;
+  localparam int ORDER_LITE_FIRST = 2;
+  localparam int ORDER_LITE_OUT   = 3;
+
+  // Cells back to back on every port, port p one cycle behind port p - 1 and
+  // each to one tile of its own, so that the lookups of tiles 0 and 1 keep
+  // copy 0 busy in two cycles of every four and those of tiles 2 and 3
+  // copy 1 in the other two. A write finds one copy busy and the other free;
+  // a train that starts on a lite_clk edge or one core_clk cycle after it
+  // gives the write both alignments against the busy cycles.
+  task automatic lookup_train(input int parity);
+    longint start;
+    @(posedge lite_clk_out);
+    #(drive_at * period_ns);
+    start = cycle + 4 + parity;
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < TRAIN_CELLS; n++) begin
+        cell_job job;
+        job = source[p].make_job(8'(p), 0);
+        job.not_before = start + p + 4 * n;
+        source[p].add(job);
+      end
+  endtask
+
+  function automatic string train_text(input int parity);
+    if (parity) return "lookup train off the lite_clk edges";
+    return "lookup train on the lite_clk edges";
+  endfunction
+
+  // Returns at the lite_clk edge at which both the AW and the W handshake of
+  // the pending write have completed
+  task automatic wait_write_taken();
+    bit aw_done = 0;
+    bit w_done  = 0;
+    while (!(aw_done && w_done)) begin
+      @(posedge lite_clk_out);
+      if (s_axil_awvalid && u_axil.snap_awready) aw_done = 1;
+      if (s_axil_wvalid && u_axil.snap_wready) w_done = 1;
+    end
+  endtask
+
+  // Returns at the lite_clk edge of the pending read's AR handshake
+  task automatic wait_read_taken();
+    bit ar_done = 0;
+    while (!ar_done) begin
+      @(posedge lite_clk_out);
+      if (s_axil_arvalid && u_axil.snap_arready) ar_done = 1;
+    end
+  endtask
+
+  // Applies the resets at the given core_clk edges, edge 0 being the present
+  // one, each at the same phase of its cycle; an edge of -1 leaves that
+  // reset alone
+  task automatic timed_resets(input int core_fall, input int core_rise, input int lite_fall, input int lite_rise);
+    real phase = random_phase();
+    int  last  = core_rise > lite_rise ? core_rise : lite_rise;
+    if (core_rise - core_fall < 16) fail($sformatf("bench: core reset of %0d cycles", core_rise - core_fall));
+    for (int e = 0; e <= last; e++) begin
+      if (e > 0) @(posedge core_clk);
+      #(phase * period_ns);
+      if (e == core_fall) core_rst_n = 0;
+      if (e == lite_fall) lite_rst_n = 0;
+      if (e == core_rise) core_rst_n = 1;
+      if (e == lite_rise) begin
+        if (lite_low_edges < 8)
+          fail($sformatf("bench: lite reset released after %0d lite_clk cycles", lite_low_edges));
+        lite_rst_n = 1;
+      end
+    end
+  endtask
+
+  // Bitmap with a channel mask for every tile, each unlike the old one's
+  function automatic logic [15:0] changed_bitmap(input logic [15:0] old_bitmap);
+    logic [15:0] bitmap;
+    for (int tile = 0; tile < 4; tile++) begin
+      do bitmap[4*tile +: 4] = 4'(rng.below(15) + 1);
+      while (bitmap[4*tile +: 4] == old_bitmap[4*tile +: 4]);
+    end
+    return bitmap;
+  endfunction
+
+  // Cells of the group from every ingress port must go by the bitmap read
+  // back, and the entry must hold still
+  task automatic check_group_cells(input int group, input logic [31:0] value, input string what);
+    logic [31:0] again;
+    bit          answered;
+    longint      progress_cycle;
+    int          seen;
+
+    watch_what   = what;
+    watch_bitmap = value[15:0];
+    for (int s = 0; s < 4; s++) begin
+      watch_wrong[s] = 0;
+      for (int e = 0; e < 4; e++) begin
+        watch_copies[s][e] = 0;
+        watch_mask[s][e]   = 0;
+      end
+    end
+    watch_group = group;
+    for (int p = 0; p < 4; p++) queue_cells(p, group, WATCH_CELLS);
+    progress_cycle = cycle;
+    seen           = 0;
+    forever begin
+      int total;
+      bit missing;
+      wait_cycles(1);
+      total   = 0;
+      missing = 0;
+      for (int s = 0; s < 4; s++)
+        for (int e = 0; e < 4; e++) begin
+          total += watch_copies[s][e];
+          if (watch_bitmap[4*e +: 4] != 0 && watch_copies[s][e] < WATCH_CELLS) missing = 1;
+        end
+      if (total != seen) begin
+        seen           = total;
+        progress_cycle = cycle;
+      end
+      if (!missing && sources_idle()) break;
+      if (cycle - progress_cycle > 1000) break;
+    end
+    wait_cycles(40);
+    watch_group = -1;
+    begin
+      logic [15:0] used [4];
+      bit          wrong = 0;
+      for (int s = 0; s < 4; s++) begin
+        used[s] = 0;
+        for (int e = 0; e < 4; e++) begin
+          if (watch_copies[s][e] > 0) used[s][4*e +: 4] = watch_mask[s][e];
+          if (watch_copies[s][e] != (watch_bitmap[4*e +: 4] != 0 ? WATCH_CELLS : 0)) wrong = 1;
+        end
+        if (used[s] != watch_bitmap || watch_wrong[s]) wrong = 1;
+      end
+      if (wrong)
+        fail($sformatf("%s: GROUP[%0d] reads %08h (bitmap %04h), but ingress 0 to 3 delivered by bitmaps %04h %04h %04h %04h",
+                       what, group, value, watch_bitmap, used[0], used[1], used[2], used[3]));
+    end
+
+    // the entry holds still
+    read_group(group, again, answered);
+    if (answered && again !== value)
+      fail($sformatf("%s: GROUP[%0d] changed from %08h to %08h without a write", what, group, value, again));
+  endtask
+
+  task automatic group_reset_case(input int          group,
+                                  input logic [31:0] old_value,
+                                  input logic [31:0] new_value,
+                                  input int          offset,
+                                  input int          order,
+                                  input int          core_low,
+                                  input int          lag,
+                                  input int          after,
+                                  input int          parity,
+                                  output bit         took_new);
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          answered;
+    bit          read_answered;
+    longint      aw_cycle;
+    int          core_fall;
+    int          core_rise;
+    int          lite_fall;
+    int          lite_rise;
+    string       what;
+
+    case (order)
+      ORDER_TOGETHER: begin
+        core_fall = offset;
+        lite_fall = offset;
+        core_rise = core_fall + core_low;
+        lite_rise = core_rise + after;
+        what = $sformatf("write taken %0d cycles before both resets, core released after %0d cycles, lite %0d cycles later",
+                         offset, core_low, after);
+      end
+      ORDER_LITE_LATER: begin
+        core_fall = offset;
+        lite_fall = offset + lag;
+        core_rise = core_fall + core_low;
+        lite_rise = core_rise + after;
+        what = $sformatf("write taken %0d cycles before the core reset, lite reset %0d cycles later, core released after %0d cycles, lite %0d cycles later",
+                         offset, lag, core_low, after);
+      end
+      ORDER_LITE_FIRST: begin
+        lite_fall = offset;
+        core_fall = offset + lag;
+        core_rise = core_fall + core_low;
+        lite_rise = core_rise + after;
+        what = $sformatf("write taken %0d cycles before the lite reset, core reset %0d cycles later, core released after %0d cycles, lite %0d cycles later",
+                         offset, lag, core_low, after);
+      end
+      default: begin
+        // the lite reset has its 8 lite_clk cycles before the core reset stops the clock
+        lite_fall = offset;
+        core_fall = offset + 16;
+        core_rise = core_fall + core_low;
+        lite_rise = core_fall + lag;
+        what = $sformatf("write taken %0d cycles before the lite reset, core reset 16 cycles later, lite released %0d cycles into it, core after %0d cycles",
+                         offset, lag, core_low);
+      end
+    endcase
+    what = $sformatf("GROUP[%0d] = %08h over %08h, %s, %s", group, new_value, old_value, what, train_text(parity));
+
+    // the entry's old value, written while the lookups run
+    lookup_train(parity);
+    group_write(group, old_value, answered, response);
+    if (!answered || response != 2'b00)
+      fail($sformatf("write of GROUP[%0d] before the resets: answered %0d, response %0d", group, answered, response));
+    wait_cycles(rng.below(8));
+
+    fork
+      group_write_timed(group, new_value, rng.below(3), rng.below(3), answered, response, aw_cycle);
+      begin
+        wait_write_taken();
+        timed_resets(core_fall, core_rise, lite_fall, lite_rise);
+      end
+    join
+    wait_cycles(2 + rng.below(4));
+
+    // one value, old or new, and the new one if the write was answered
+    took_new = 0;
+    read_group(group, value, read_answered);
+    if (!read_answered) begin
+      fail($sformatf("%s: read of GROUP[%0d] not answered", what, group));
+      return;
+    end
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("%s: GROUP[%0d] reads %08h, neither the old %08h nor the new %08h", what, group, value, old_value,
+                     new_value));
+    else if (answered && response == 2'b00 && value !== new_value)
+      fail($sformatf("%s: GROUP[%0d] reads %08h after the write was answered", what, group, value));
+    model.group_known(group, value[15:0], cycle);
+    took_new = value === new_value;
+
+    check_group_cells(group, value, what);
+  endtask
+
+  // A core reset alone keeps the group table (Interface Specification,
+  // section 6), also when it comes 0 to 7 cycles after the AR handshake of a
+  // GROUP read and the last write went to another entry
+  task automatic group_read_case(input int offset, input int parity);
+    int          group;
+    int          other;
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [31:0] first;
+    logic [1:0]  response;
+    bit          answered;
+    string       what;
+
+    group       = BACKGROUND + rng.below(256 - BACKGROUND);
+    other       = BACKGROUND + (group - BACKGROUND + 1 + rng.below(254 - BACKGROUND)) % (256 - BACKGROUND);
+    value       = {rng.next() & 32'hFFFF_0000} | changed_bitmap(16'h0);
+    other_value = {rng.next() & 32'hFFFF_0000} | changed_bitmap(value[15:0]);
+    what        = $sformatf("GROUP[%0d] = %08h read with a core reset %0d cycles after its AR handshake, last write %08h to GROUP[%0d], %s",
+                            group, value, offset, other_value, other, train_text(parity));
+
+    lookup_train(parity);
+    group_write(group, value, answered, response);
+    if (!answered || response != 2'b00)
+      fail($sformatf("write of GROUP[%0d] before a read: answered %0d, response %0d", group, answered, response));
+    group_write(other, other_value, answered, response);
+    if (!answered || response != 2'b00)
+      fail($sformatf("write of GROUP[%0d] before a read: answered %0d, response %0d", other, answered, response));
+    wait_cycles(rng.below(8));
+
+    fork
+      read_group(group, first, answered);
+      begin
+        wait_read_taken();
+        timed_resets(offset, offset + 16, -1, -1);
+      end
+    join
+    if (answered && first !== value)
+      fail($sformatf("%s: the read across the reset gave %08h", what, first));
+    wait_cycles(2 + rng.below(4));
+    check_group_cells(group, value, what);
+  endtask
+
+  task automatic test_group_resets();
+    int cases     = 0;
+    int cases_new = 0;
+    bit took_new;
+
+    watchdog_cycles = 60000;
+    power_on();
+    for (int group = 0; group < BACKGROUND; group++)
+      program_group(group, 16'(rng.below(15) + 1) << (4 * ((group + 1) % 4)));
+    set_sinks(100);
+
+    // the reported case
+    for (int parity = 0; parity < 2; parity++) begin
+      group_reset_case(REPORT_GROUP, 32'h1FEF_E1B7, 32'h59AD_7A55, 2, ORDER_TOGETHER, 18, 0, 21 + rng.below(10), parity,
+                       took_new);
+      cases++;
+      cases_new += took_new;
+    end
+
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int order = ORDER_TOGETHER; order <= ORDER_LITE_OUT; order++) begin
+        for (int k = 0; k < 2; k++) begin
+          int          group;
+          logic [15:0] old_map;
+          logic [31:0] old_value;
+          logic [31:0] new_value;
+          int          core_low;
+          int          lag;
+          int          after;
+          group     = BACKGROUND + rng.below(256 - BACKGROUND);
+          old_map   = changed_bitmap(16'h0);
+          old_value = {rng.next() & 32'hFFFF_0000} | old_map;
+          new_value = {rng.next() & 32'hFFFF_0000} | changed_bitmap(old_map);
+          core_low  = (offset + k) % 2 ? 18 : 16;
+          // the lite release sweeps 21 to 30 cycles after the core's, the
+          // lag between the falls 1 to 10 cycles, and in the last order the
+          // lite release runs up to the core's
+          after = order == ORDER_TOGETHER ? 21 + (2 * offset + k) % 10 : 21 + rng.below(10);
+          lag   = 1 + (2 * offset + k) % 10;
+          if (order == ORDER_LITE_OUT && offset == 7 && k == 1) lag = core_low;
+          group_reset_case(group, old_value, new_value, offset, order, core_low, lag, after, k, took_new);
+          cases++;
+          cases_new += took_new;
+          wait_cycles(10 + rng.below(20));
+        end
+      end
+    end
+    $display("%0d reset cases: %0d kept the old entry, %0d took the new one", cases, cases - cases_new, cases_new);
+
+    for (int offset = 0; offset < 8; offset++)
+      for (int parity = 0; parity < 2; parity++) begin
+        group_read_case(offset, parity);
+        wait_cycles(10 + rng.below(20));
+      end
+
+    drain("group resets");
+  endtask
+
+  // ==========================================================================
   // Test: random
   // ==========================================================================
 
@@ -1701,6 +2086,8 @@ module lbs_tb;
     end
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
+    // The sign-off takes at most 12 bench runs, so the resets test runs the
+    // group-table cases ahead of its own
     case (test_name)
       "workload":         test_workload();
       "broadcast":        test_broadcast();
@@ -1708,7 +2095,11 @@ module lbs_tb;
       "bist":             test_bist();
       "bist_fault":       test_bist_fault();
       "bist_early_start": test_bist_early_start();
-      "resets":           test_resets();
+      "group_resets":     test_group_resets();
+      "resets": begin
+        test_group_resets();
+        test_resets();
+      end
       "random":           test_random();
       "backpressure":     test_backpressure();
       default:            fail($sformatf("unknown test %s", test_name));
