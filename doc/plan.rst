@@ -343,7 +343,10 @@ following table.
      - Clears every cell in flight, the sequence numbers, credits, queues,
        counters and the rotation, and holds ``lite_clk`` at 0. Keeps the
        group table, the AXI4-Lite registers and the BIST results. A group
-       write accepted before the reset is completed after it.
+       write accepted before the reset is completed after it. A group write
+       that has written one copy when the reset comes writes the other in
+       the reset's first cycles, so that the copies agree whether or not
+       ``lite_rst_n`` withdraws the request.
      - 16 ``core_clk`` cycles. The release reaches the tiles seven cycles
        after the pin (synchronizer, two plain flops, three tile stages),
        and the margin lets the rotation reference settle at every tile.
