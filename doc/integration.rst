@@ -538,10 +538,11 @@ buffers met (``runs/r30_top_second_round.rst``).
        with no port buffer
      - 0.32 ns, 23.04 fF
      - 22
-   * - Top hold buffers
-     - 18.72% of cell area
+   * - Top hold and removal repair cells
+     - 19.30% of cell area after routing, before the repair on the routed
+       database
      - 10%
-     - 22
+     - 46
    * - Top static IR
      - 1.95% on VDD and 1.81% on VSS at tile 2 at the workload
      - 1.8%

@@ -87,4 +87,8 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       route, routed wires kept       partial
 44    top, run 41's database, every  sign-off      -192.5   -2,436     -23.4   --        0           --          r30_top_second_round
       check but DRC
+45    tile, rebuilt from an empty    views         --       --         --      --        0           7,125       r31_group_table_resets
+      build folder (run 12 again)
+46    top, mended group table,       repair,       -216.4   --         -18.6   0         0           7,435       r31_group_table_resets
+      rebuilt; repair estimate       route open
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================
