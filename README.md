@@ -150,5 +150,6 @@ takes more than one working session on a 15-core machine with 47 GB. Two
 detailed routes of the tile's and the top's size do not fit in that memory
 together.
 
-`make ci` took 14.0 minutes on a clean clone of 1338618 with an empty home
-folder, 15 steps passing, beside the top's repair on its routed database.
+`make ci` took 14.0 and 14.6 minutes on clean clones of 1338618 and
+68e6936 with an empty home folder, 15 steps passing each time, beside the
+top's repair on its routed database.
