@@ -539,8 +539,7 @@ buffers met (``runs/r30_top_second_round.rst``).
      - 0.32 ns, 23.04 fF
      - 22
    * - Top hold and removal repair cells
-     - 19.30% of cell area after routing, before the repair on the routed
-       database
+     - 18.87% of cell area
      - 10%
      - 46
    * - Top static IR

@@ -89,6 +89,6 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       check but DRC
 45    tile, rebuilt from an empty    views         --       --         --      --        0           7,125       r31_group_table_resets
       build folder (run 12 again)
-46    top, mended group table,       repair,       -216.4   --         -18.6   0         0           7,435       r31_group_table_resets
-      rebuilt; repair estimate       route open
+46    top, mended group table,       final         -182.5   --         +9.6    0         0           7,738       r31_group_table_resets
+      rebuilt, repaired, routed
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

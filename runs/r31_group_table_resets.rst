@@ -110,9 +110,21 @@ repair (``eco_repair_hold`` in ``flow/eco/top_eco.tcl``), and the stage was
 started again from its balance session.
 
 The route session changed 5,263 of 59,344 signal nets, and the route of
-every net again (``LBS_HELD_ALL=1``) followed. Its first iteration (8 threads) ended at
-29,388 violations after about 50 minutes, and the route had not ended when
-this record was written.
+every net again (``LBS_HELD_ALL=1``, 8 threads) followed: 29,388, 7,223,
+6,150, 564, 98, 7, 5, 1, 1 and 0 violations. The stage's report on its own
+extraction, against run 41's on the same report:
+
+======================================  ==============  ==============
+Figure (SS)                             Run 41          Run 46
+======================================  ==============  ==============
+Setup, func and bist                    -192.5 ps       -182.5 ps
+Setup, shift and capture                --              -150.2 ps
+Hold                                    +5.5 ps         +9.6 ps
+Pins over the slew limit                706             634
+======================================  ==============  ==============
+
+The final stage wrote the GDS and SPEF. These figures are the stage's
+own, not the sign-off's.
 
 4. Hold cells
 -------------
@@ -125,6 +137,7 @@ Database                          ``hold<N>``    ``hold_delay``,   Share of cell
 ================================  =============  ================  ================
 Tile, run 45 (final)              7,190          0, 0              7.49%
 Top, run 46 after routing         14,538         0, 0              19.30%
+Top, run 46 (final)               14,984         0, 0              18.87%
 ================================  =============  ================  ================
 
 Run 41's 18.68% counted ``hold<N>`` alone; its database is no longer
@@ -133,9 +146,8 @@ built, so its corrected figure was not measured.
 5. Not run
 ----------
 
-The route of every net after run 46's repair, its import, the final stage,
-the views and the sign-off of the top did not run to their end, so run 46
-has no extracted timing, no hold-cell figure after its repair (whose hold
-and removal cells add to the 19.30%) and no sign-off. The tile's sign-off
+The top's views, the sign-off command and the project's other own checks
+were not run on run 46, for time, so its figures above are the repair
+stage's and the top's sign-off figures stay run 44's. The tile's sign-off
 was not run again on run 45, whose stages repeated run 12's. The three
 surviving mutants of section 1 have no test.

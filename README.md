@@ -31,14 +31,14 @@ built from unchanged RTL.
 Both levels were built again from an empty build folder with the changed
 RTL (runs 45 and 46, `runs/r31_group_table_resets.rst`). The tile came out
 as run 12, with the same detailed-route iterations and cell area, since
-neither its RTL nor its scripts changed. The top (run 46) was placed, routed with
-no violation and repaired on its routed database, where the repair's own
-estimate ended at -216.4 ps at SS in func (run 25: -94.9 ps at the same
-point); the route of every net after that repair had not ended when this
-was written, so run 46 has no final database yet. The sign-off
-command has not run on run 46, so the top's sign-off figures below are
-those of run 44, on run 41's database, built from the RTL before commit
-21d8a21.
+neither its RTL nor its scripts changed. The top (run 46) was placed, routed
+with no violation, repaired on its routed database, routed again and
+finished to GDS. On the repair stage's own extraction it reads setup
+-182.5 ps at SS in func and bist and -150.2 ps in the scan modes, hold
++9.6 ps at SS, and 634 pins over the slew limit (run 41 on the same
+report: -192.5 ps in func, 706 pins). The sign-off command has not run on
+run 46, so the top's sign-off figures below are those of run 44, on run
+41's database, built from the RTL before commit 21d8a21.
 
 Release 1.0 is commit 076cb52, tagged `release-1.0`, with views written
 from the routed databases of run 12 (tile) and run 22 (top). It is not
@@ -69,7 +69,7 @@ RTL before commit 21d8a21.
 | Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches at most 3.0 um from their flops; trace, hand-off file and shift simulation pass on both routed netlists | runs 12 and 22 |
 | Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 12 |
 | SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 41 |
-| Hold and removal repair cells | under 10% of cell area at each level | tile 7.49%, all of it `repair_timing` buffers; top missed, 19.30% after routing, before the repair's hold and removal cells (run 41 read 18.68% counting `repair_timing` buffers alone) | runs 45 and 46 |
+| Hold and removal repair cells | under 10% of cell area at each level | tile 7.49%; top missed, 18.87% (14,984 cells); at both levels every such cell is a `repair_timing` buffer, with no delay cell | runs 45 and 46 |
 | Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.41% VDD, 2.56% VSS; all-BIST 2.84% VDD, 2.52% VSS (top and tile added) | runs 12 and 41 |
 | Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -192.5 ps at SS in func, -128.3 ps in bist, -57.8 ps in shift and capture, met at FF; hold -13.4 ps at SS and -46.7 ps at FF, on input ports into tile registers | run 41's netlists with run 12's tile |
 | BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word escape (design review C1) | run 22 |
@@ -84,9 +84,9 @@ RTL before commit 21d8a21.
   run 29's -164.4 ps.
 - Top electrical: slew over 0.32 ns on 706 pins, on repeated wires whose
   route is longer than the repair's estimate.
-- Hold and removal repair cells take 19.30% of the top's cell area after
-  routing (run 46), against 10%, from the per-mode hold repair with a 40 ps
-  margin on placement parasitics.
+- Hold and removal repair cells take 18.87% of the top's cell area (run
+  46), against 10%, from the per-mode hold repair with a 40 ps margin on
+  placement parasitics.
 - Static IR of both levels over their shares at the workload; the drop at
   1.25 times the load, with both levels added, is met.
 - Flat timing across both levels misses with the top's own worst path and,
