@@ -438,7 +438,12 @@ which the four netlist sessions took 110 s. On run 41's views all 11 parts
 passed again: the Liberty timing met setup and hold at both corners (SS:
 setup +13.2 ps, hold +98.6 ps; FF: setup +192.7 ps, hold +24.0 ps), and the
 netlist timing read the block's own setup at SS (-192.5 ps in func,
--57.8 ps in shift) and -31.9 ps of hold at FF.
+-57.8 ps in shift) and -31.9 ps of hold at FF. On run 46's views, the top
+built on the mended group table, all 11 parts passed: the Liberty timing
+met setup at both corners (SS +59.6 ps, FF +225.9 ps) and hold at SS
+(+61.0 ps) and read -4.9 ps of hold at FF, and the netlist timing read the
+block's own setup at SS (-182.5 ps in func, -150.2 ps in shift) and
+-59.9 ps of hold at FF.
 
 =====  ======  =========  ==========  =================
 Mode   Corner  Setup WNS  Hold WNS    Time per session
@@ -479,11 +484,13 @@ that the release's views come from. The top's views were written again
 from later repairs of the top. Run 29 (whose whole sign-off is run 30)
 reads setup -164.4 ps in func and -148.6 ps in the other modes, hold met at
 SS and -12.2 ps at FF, 645 slew pins, capacitance and port buffers met and
-clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``). Run 41, the
-flow's top now (its sign-off without DRC is run 44), reads setup -192.5 ps
-in func, -126.6 ps in bist and -57.8 ps in shift and capture, hold met at
-SS and -23.4 ps at FF, 706 slew pins, and clock slew, capacitance and port
-buffers met (``runs/r30_top_second_round.rst``).
+clock slew 62.9 ps on 3 pins (``runs/r25_top_signoff.rst``). Run 46, the
+flow's top now, built on the mended group table (its sign-off is run 49),
+reads setup -182.5 ps in func and bist, -150.2 ps in shift and capture and
+-10.4 ps at TT, hold met at SS and -8.3 ps at FF, 634 slew pins, static
+drop 1.94% and 1.81%, and clock slew, capacitance and port buffers met; its
+DRC and LVS pass (``runs/r32_rebuilt_signoff.rst``). The tile's sign-off on
+the rebuilt tile (run 48) repeats run 12's figures.
 
 .. list-table::
    :header-rows: 1

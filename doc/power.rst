@@ -179,6 +179,11 @@ the four tiles. A percentage is of 0.70 V.
      - 12.6 mV, 1.80%, at ``u_tile2`` (813.24, 107.43)
      - missed
      - 19
+   * - Top at the workload (sign-off), run 46's database
+     - 13.6 mV, 1.94%, at ``u_tile2`` (813.24, 107.82)
+     - 12.6 mV, 1.81%, at ``u_tile2`` (813.24, 107.43)
+     - missed
+     - 49
    * - Tile, all-broadcast, 78.89 mW
      - 5.89 mV at ``clkbuf_5_0__f_core_clk_regs`` (57.67, 52.11)
      - 7.82 mV at ``clkbuf_5_2__f_core_clk_regs`` (57.67, 70.74)
@@ -224,6 +229,16 @@ the four tiles. A percentage is of 0.70 V.
      - 17.66 mV, 2.52%
      - met
      - 12, 19
+   * - Tile and top added, all-broadcast, run 46's database
+     - 16.23 mV, 2.32%
+     - 17.79 mV, 2.54%
+     - met
+     - 45, 46
+   * - Tile and top added, all-BIST, run 46's database
+     - 19.86 mV, 2.84%
+     - 18.33 mV, 2.62%
+     - met
+     - 45, 46
    * - Tile and top added, all-BIST
      - 31.42 mV, 4.49%
      - 28.92 mV, 4.13%
@@ -236,6 +251,9 @@ for the all-broadcast load and 2.84% and 2.53% for the all-BIST load, tile
 and top added, and the sign-off command 1.94% and 1.80% at the workload, as
 for run 19. On run 22's it read 2.45% and 2.58% (all-broadcast) and 2.84%
 and 2.53% (all-BIST), and the sign-off command 1.95% and 1.81%.
+The top rebuilt on the mended group table (run 46, same grid) read 2.32%
+and 2.54% (all-broadcast) and 2.84% and 2.62% (all-BIST) in the project's
+check, and 1.94% and 1.81% in the sign-off command at 251.4 mW (run 49).
 
 Locations are in um in the level's own coordinates. The sign-off check
 draws each tile's current at the middle of the tile's pins, so a tile's
@@ -248,8 +266,8 @@ that current along the pins.
 The drop of each rail in the last sign-off run of each level is drawn as a
 map in the pictures listed in the following table. They are written by
 ``make ir-maps`` with ``flow/scripts/ir_map.py`` from the voltage files of
-that run (``build/signoff/<level>/ir/<net>.voltage.csv``), and each map is
-from the run of its level's sign-off row in section 4. The voltage files
+that run (``build/signoff/<level>/ir/<net>.voltage.csv``): the tile's
+from run 12 (run 48 drew the same maps) and the top's from run 49. The voltage files
 of the project's check are not drawn.
 
 =================================  =====  =====  ======================

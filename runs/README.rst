@@ -91,4 +91,9 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
       build folder (run 12 again)
 46    top, mended group table,       final         -182.5   --         +9.6    0         0           7,738       r31_group_table_resets
       rebuilt, repaired, routed
+47    top, run 46's database,        sign-off      -182.5   -2,706     -8.3    --        0           7,738       r32_rebuilt_signoff
+      before the tile's own run
+48    tile, run 45's database        sign-off      -15.3    -159       -41.5   --        0           7,125       r32_rebuilt_signoff
+49    top, run 46's database, after  sign-off      -182.5   -2,706     -8.3    --        0           7,738       r32_rebuilt_signoff
+      the tile's own run
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -143,11 +143,11 @@ Top, run 46 (final)               14,984         0, 0              18.87%
 Run 41's 18.68% counted ``hold<N>`` alone; its database is no longer
 built, so its corrected figure was not measured.
 
-5. Not run
-----------
+5. Not run in this round
+------------------------
 
 The top's views, the sign-off command and the project's other own checks
-were not run on run 46, for time, so its figures above are the repair
-stage's and the top's sign-off figures stay run 44's. The tile's sign-off
-was not run again on run 45, whose stages repeated run 12's. The three
-surviving mutants of section 1 have no test.
+were not run on run 46 in this round, and the tile's sign-off was not run
+again on run 45. They ran in the next round, on the same databases (runs
+47 to 49, ``runs/r32_rebuilt_signoff.rst``), which also reads the three
+surviving mutants of section 1.

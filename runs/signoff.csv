@@ -27,16 +27,16 @@ lbs_top,bench_cycles,5069
 lbs_top,bench_egress_cycles_per_cell,2.56
 lbs_top,bench_workload_end_ns,4684
 lbs_top,bench_workload_start_ns,1612
-lbs_top,cell_area_um2,7657.47
+lbs_top,cell_area_um2,7737.55
 lbs_top,core_area_um2,273225
 lbs_top,die_area_um2,276443
 lbs_top,excepted_endpoints,1984
 lbs_top,exceptions,12
-lbs_top,hold_slack_ns,-0.031152
+lbs_top,hold_slack_ns,-0.008306
 lbs_top,max_delays_ns,1
 lbs_top,period_ns,1
-lbs_top,power_mw,250.985
-lbs_top,setup_slack_ns,-0.198299
-lbs_top,synth_cells,25796
+lbs_top,power_mw,251.423
+lbs_top,setup_slack_ns,-0.182548
+lbs_top,synth_cells,25802
 lbs_top,timed_endpoints,81090
-lbs_top,wire_length_um,2.34245e+06
+lbs_top,wire_length_um,2.29261e+06

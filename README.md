@@ -7,7 +7,7 @@ one ingress, intermediate and egress port. The top level (`lbs_top`) holds the
 two rotating crossbars, the group table, the AXI4-Lite registers, memory BIST
 and the IEEE 1149.1 test access port. The block has 30 SRAM macros.
 
-![Top level routed, run 22: cell density over the four tiles and the bands](runs/pictures/lbs_top_run22.png)
+![Top level routed, run 46: cell density over the four tiles and the bands](runs/pictures/lbs_top_run46.png)
 
 The specification is in `doc/`: the Design Plan (`doc/plan.rst`), the
 Interface Specification (`doc/interface.rst`), the plan review
@@ -33,12 +33,14 @@ RTL (runs 45 and 46, `runs/r31_group_table_resets.rst`). The tile came out
 as run 12, with the same detailed-route iterations and cell area, since
 neither its RTL nor its scripts changed. The top (run 46) was placed, routed
 with no violation, repaired on its routed database, routed again and
-finished to GDS. On the repair stage's own extraction it reads setup
--182.5 ps at SS in func and bist and -150.2 ps in the scan modes, hold
-+9.6 ps at SS, and 634 pins over the slew limit (run 41 on the same
-report: -192.5 ps in func, 706 pins). The sign-off command has not run on
-run 46, so the top's sign-off figures below are those of run 44, on run
-41's database, built from the RTL before commit 21d8a21.
+finished to GDS. The sign-off command then ran on both levels (run 48,
+the tile; run 49, the top; `runs/r32_rebuilt_signoff.rst`): the tile is
+OPEN with run 12's figures, and the top is OPEN with setup -182.5 ps at SS,
+hold -8.3 ps at FF, 634 pins over the slew limit, 1.94% of static drop
+and the tile's OPEN run under its levels check; its 25 other checks pass,
+DRC and LVS included. The project's own checks, the top's views and the
+integration trial ran on the same databases; of the own checks, the top's
+hold cells and flat timing miss.
 
 Release 1.0 is commit 076cb52, tagged `release-1.0`, with views written
 from the routed databases of run 12 (tile) and run 22 (top). It is not
@@ -48,9 +50,8 @@ signed off (`doc/release.rst`).
 
 The status of each target is listed in the following table. Every figure
 names the run that produced it. Figures that rest on the SRAMs'
-typical-only views or on the tile's timing views are estimates. The top's
-layout figures, except those of run 46, come from databases built from the
-RTL before commit 21d8a21.
+typical-only views or on the tile's timing views are estimates. Die area
+and planned size come from earlier runs of the same floorplans.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -59,30 +60,33 @@ RTL before commit 21d8a21.
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% of lines and branches at both levels; the top again at 21d8a21 | e987ec6 and 21d8a21 |
 | Planned size | about 112,000 placed cells (corrected estimate about 191,500, Design Plan section 8.1) | 191,513 (4 x 38,826 + 36,209), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 8, 8814895 |
 | Die area | tile at most 34,000 um2, top at most 285,000 um2 | 33,868 and 276,443 um2 | runs 12 and 19 |
-| Tile, every mode at SS and FF, routed | sign-off | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 12, 7d71a37 |
-| Tile DRC, LVS, routing, equivalence, netlist simulation, crossings | sign-off | pass | run 12, 7d71a37 |
-| Tile static IR at the workload | 0.6% (the tile's share) | missed: 0.70% VDD, 0.88% VSS | run 12, 7d71a37 |
-| Top, every mode at SS and FF, routed | sign-off | missed: setup -192.5 ps at SS in func (73 endpoints), -126.6 ps in bist, -57.8 ps in the scan modes, -74.1 ps at TT, met at FF; hold met at SS, -23.4 ps at FF (2 endpoints); removal, clock slew and port-register skew met; slew over 0.32 ns on 706 pins (worst 1.161 ns) | run 44, the sign-off without DRC of run 41's database, 943f10f |
-| Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.80% VSS | run 44 |
-| Top equivalence, RTL match, netlist simulation, crossings, grid, power, constraints and exceptions | sign-off | pass | run 44, 943f10f |
-| Top routing, DRC, LVS | sign-off | routing and LVS pass (run 44, DRC not run); DRC passed on run 29's database | runs 44 and 30 |
-| Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches at most 3.0 um from their flops; trace, hand-off file and shift simulation pass on both routed netlists | runs 12 and 22 |
-| Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 12 |
-| SLVT share per level | at most 25% | tile 6.4%, top 9.2% routed | runs 12 and 41 |
+| Tile, every mode at SS and FF, routed | sign-off | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 48 on run 45's database (equal to run 12), fcde702 |
+| Tile DRC, LVS, routing, equivalence, netlist simulation, crossings | sign-off | pass | run 48, fcde702 |
+| Tile static IR at the workload | 0.6% (the tile's share) | missed: 0.70% VDD, 0.88% VSS | run 48, fcde702 |
+| Top, every mode at SS and FF, routed | sign-off | missed: setup -182.5 ps at SS in func (87 endpoints) and bist (85), -150.2 ps in the scan modes (5), -10.4 ps at TT (1), met at FF; hold met at SS and TT, -8.3 ps at FF (2 endpoints); removal, clock slew and port-register skew met; slew over 0.32 ns on 634 pins at SS (worst 0.968 ns) | run 49 on run 46's database, fcde702 |
+| Top static IR at the workload | 1.8% (the top's share) | missed: 1.94% VDD, 1.81% VSS | run 49 |
+| Top equivalence, RTL match, netlist simulation, crossings, grid, power, constraints and exceptions | sign-off | pass | run 49, fcde702 |
+| Top routing, DRC, LVS | sign-off | pass; DRC on the command's draw of 564 of 2,816 windows | run 49, fcde702 |
+| Scan chains | 48 within 2%, lockup latches | 48 of 878 to 879 flops (0.11%), 49 lockup latches at most 2.4 um from their flops; trace, hand-off file and shift simulation pass on both routed netlists | runs 45 and 46 |
+| Tile utilization (cells, taps, macros over core) | 52% | 51.1% routed | run 45 |
+| SLVT share per level | at most 25% | tile 6.4%, top 10.3% routed | runs 45 and 46 |
 | Hold and removal repair cells | under 10% of cell area at each level | tile 7.49%; top missed, 18.87% (14,984 cells); at both levels every such cell is a `repair_timing` buffer, with no delay cell | runs 45 and 46 |
-| Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.41% VDD, 2.56% VSS; all-BIST 2.84% VDD, 2.52% VSS (top and tile added) | runs 12 and 41 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -192.5 ps at SS in func, -128.3 ps in bist, -57.8 ps in shift and capture, met at FF; hold -13.4 ps at SS and -46.7 ps at FF, on input ports into tile registers | run 41's netlists with run 12's tile |
-| BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word escape (design review C1) | run 22 |
-| Integration trial on the views | views agree, trial passes | all 11 parts pass | run 41's views |
+| Static IR drop at 1.25 times the higher load | 3% per rail | all-broadcast 2.32% VDD, 2.54% VSS; all-BIST 2.84% VDD, 2.62% VSS (top and tile added) | runs 45 and 46 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | missed, with one SPEF stitched from both levels: setup -182.5 ps at SS in func and bist, -150.2 ps in shift and capture, met at FF; hold -14.8 ps at SS and -49.3 ps at FF, on `egr0_tready` into a top register and on input ports into tile registers | runs 45 and 46 |
+| BIST through the TAP on the routed netlists | every macro and fault class | 81 fault cases pass on both routed netlists and on the handed-off views; couplings inside a word escape (design review C1) | runs 45 and 46 |
+| Integration trial on the views | views agree, trial passes | all 11 parts pass | run 46's views |
 
 ## Open items
 
-- Top timing: setup misses by 192.5 ps at SS (run 44). A third of the
-  failing paths cross the 1,275 um strip in one cycle, and most of the
-  worst end at registers clocked 100 to 190 ps before their launching
-  register (`runs/r30_top_second_round.rst`). The best figure so far is
-  run 29's -164.4 ps.
-- Top electrical: slew over 0.32 ns on 706 pins, on repeated wires whose
+- Top timing: setup misses by 182.5 ps at SS (run 49). Four endpoints
+  miss by more than 100 ps, each on a register pair placed far apart: a
+  credit-return hop of 934 um in one cycle (-182.5 ps), two BIST result
+  registers of tile 3 into the TAP's data register, 940 um away
+  (-150.2 ps), and the core reset pipe, whose second stage stands 634 um
+  from its first (-109.2 ps). 40 of the 87 are crossbar-A stages into
+  tile 0's inputs. Hold misses by 8.3 ps at FF on `egr0_tready`
+  into the first egress-count stage (`runs/r32_rebuilt_signoff.rst`).
+- Top electrical: slew over 0.32 ns on 634 pins, on repeated wires whose
   route is longer than the repair's estimate.
 - Hold and removal repair cells take 18.87% of the top's cell area (run
   46), against 10%, from the per-mode hold repair with a 40 ps margin on
@@ -92,7 +96,11 @@ RTL before commit 21d8a21.
 - Flat timing across both levels misses with the top's own worst path and,
   for hold, on input ports into tile registers.
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
-  skew and slew on 22 pins (run 12).
+  skew and slew on 22 pins (run 48, as run 12).
+- Three mutants survive the bench within the mutant check's bars. By a
+  reading of the RTL none of them changes the pins for inputs that the
+  Interface Specification allows (`runs/r32_rebuilt_signoff.rst`,
+  section 5); no tool has proved it.
 - The memory BIST misses some couplings inside a word (design review C1),
   and a BIST start right after a core reset can be lost (C3).
 - The Liberty views give no arc for the AXI4-Lite side and the scan ports;
