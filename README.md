@@ -150,6 +150,13 @@ and the sign-off command `signoff`, which is the project's sign-off. Only a
 | `make bump-sources` | The bump feed points of the top's IR check, from its power grid |
 | `tests/run_bench.sh` | All bench runs in Verilator |
 
+The top's sign-off counts each tile with the power of the tile's own
+sign-off run in `build/signoff/lbs_tile`, and its levels check reads that
+run, so `make signoff` runs the tile first; a top run without it gives the
+tiles no power (run 47). The scan and own-check targets read the flow's
+results as they stand and build none: on the routed levels, `scan-check`
+needs `build/lbs_top/final_chains.json`, which `make signoff` writes.
+
 `build/` holds every result and is rebuilt from the committed files. A
 stage is redone when the content of its inputs changes, and the thread
 count of every stage is pinned in the Makefile, so a rebuild repeats the
@@ -158,6 +165,5 @@ takes more than one working session on a 15-core machine with 47 GB. Two
 detailed routes of the tile's and the top's size do not fit in that memory
 together.
 
-`make ci` took 14.0 and 14.6 minutes on clean clones of 1338618 and
-68e6936 with an empty home folder, 15 steps passing each time, beside the
-top's repair on its routed database.
+`make ci` took 16.2 minutes on a clean clone of b11f496 with an empty home
+folder, 15 steps passing, on an otherwise idle machine.
