@@ -46,7 +46,7 @@
       "+test=broadcast +seed=2",
       "+test=axil",
       "+test=bist",
-      "+test=bist_fault +mem_faults=0:0:0:1,3:46:255:0,6:0:0:1,6:100:0:1,13:91:63:0,19:17:128:1,20:36:1:1,22:63:100:0,28:54:31:1,29:201:17:0",
+      "+test=bist_fault +mem_faults=0:0:0:1,3:46:255:0,6:0:0:1,6:100:0:1,13:91:63:0,19:17:128:1,20:36:1:1,22:63:100:0,28:54:31:1,28:0:0:0,28:1:0:0,29:201:17:0",
       "+test=resets",
       "+test=resets +seed=2",
       "+test=random +seed=1",

@@ -96,4 +96,9 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 48    tile, run 45's database        sign-off      -15.3    -159       -41.5   --        0           7,125       r32_rebuilt_signoff
 49    top, run 46's database, after  sign-off      -182.5   -2,706     -8.3    --        0           7,738       r32_rebuilt_signoff
       the tile's own run
+50    top, bench tests for two       function      --       --         --      --        --          --          r33_bench_faults
+      faults, function checks
+51    tile, the same                 function      --       --         --      --        --          --          r33_bench_faults
+52    tile, netlist simulation of    gatesim,      --       --         --      --        --          --          r33_bench_faults
+      the synthesis netlist          partial
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -1122,6 +1122,9 @@ module lbs_tb;
 
   // Stuck-at faults that the macro models plant from +mem_faults, and the
   // results that the march of the Design Plan (section 6.2) must give for them.
+  // The first failing address depends on the background of each read, so a
+  // macro with a fault that the first read of CB passes, below one that it
+  // fails, shows which background the collar wrote and compared.
   typedef struct {
     int macro;
     int address;
@@ -1438,6 +1441,11 @@ module lbs_tb;
 
   localparam int SWEEP_GROUP = 12;
 
+  // A queued cell's four beats are taken two to five cycles later, so offsets
+  // 0 to 3 bring the first reset edge on each of its beats, and the later
+  // ones after the cell
+  localparam int FRAMING_RESET_OFFSETS = 10;
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] current;
@@ -1602,6 +1610,23 @@ module lbs_tb;
 
     drain("resets");
     check_counters("after the resets");
+
+    // core reset in each cycle around one cell on every port whose four beats
+    // all disagree with tlast. The core reset clears the counters (Interface
+    // Specification, section 7), so that afterwards they hold only what the
+    // ports took after it: no framing pulse or cell end that was on its way
+    // to a counter when the reset came may arrive once it has ended.
+    for (int offset = 0; offset < FRAMING_RESET_OFFSETS; offset++) begin
+      for (int p = 0; p < 4; p++) begin
+        cell_job job = source[p].make_job(8'(p), 0);
+        job.tlast_flip = 4'hF;
+        source[p].add(job);
+      end
+      wait_cycles(offset);
+      core_reset_pulse();
+      drain($sformatf("cells with framing errors, core reset %0d cycles after", offset));
+      check_counters($sformatf("after a core reset %0d cycles after cells with framing errors", offset));
+    end
 
     // in test mode lite_clk is core_clk; nothing is judged afterwards
     test_mode = 1;

@@ -57,7 +57,7 @@ and planned size come from earlier runs of the same floorplans.
 |---|---|---|---|
 | Egress throughput, worst egress | at most 2.56 cycles per cell | 2.56 | bench `+test=workload`, 8814895 |
 | BIST run length | under 5,000 core cycles | 4,614 | bench `+test=bist`, 8814895 |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% of lines and branches at both levels; the top again at 21d8a21 | e987ec6 and 21d8a21 |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% of lines and branches at both levels | runs 50 and 51 |
 | Planned size | about 112,000 placed cells (corrected estimate about 191,500, Design Plan section 8.1) | 191,513 (4 x 38,826 + 36,209), at `QUEUE_DEPTH` 16, the smallest allowed | runs 3 and 8, 8814895 |
 | Die area | tile at most 34,000 um2, top at most 285,000 um2 | 33,868 and 276,443 um2 | runs 12 and 19 |
 | Tile, every mode at SS and FF, routed | sign-off | missed: setup -15.3 ps (36 endpoints), hold -41.5 ps in capture (67 scan enables), port skew 85.4 ps, slew 0.350 ns on 22 pins | run 48 on run 45's database (equal to run 12), fcde702 |
@@ -97,10 +97,16 @@ and planned size come from earlier runs of the same floorplans.
   for hold, on input ports into tile registers.
 - The tile misses setup by 15 ps, hold by 42 ps in capture, port-register
   skew and slew on 22 pins (run 48, as run 12).
-- Three mutants survive the bench within the mutant check's bars. By a
-  reading of the RTL none of them changes the pins for inputs that the
-  Interface Specification allows (`runs/r32_rebuilt_signoff.rst`,
-  section 5); no tool has proved it.
+- Mutants of the sign-off command's draw survive the bench within the
+  check's bars: three at the top and six at the tile (runs 50 and 51,
+  `runs/r33_bench_faults.rst`). By a reading of the RTL none of the top's
+  three changes the pins for inputs that the Interface Specification
+  allows (`runs/r32_rebuilt_signoff.rst`, section 5); no tool has proved
+  it. The tile's six have no test and have not been read.
+- The bench runs changed at runs 50 to 52 (two more memory faults in
+  `bist_fault`, core resets around framing errors in `resets`) have run
+  in netlist simulation on the tile's synthesis netlist only, not on the
+  routed netlists or the top's netlists (`runs/r33_bench_faults.rst`).
 - The memory BIST misses some couplings inside a word (design review C1),
   and a BIST start right after a core reset can be lost (C3).
 - The Liberty views give no arc for the AXI4-Lite side and the scan ports;
