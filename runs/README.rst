@@ -101,4 +101,10 @@ Run   Level and change               Stage         WNS      TNS        Hold    O
 51    tile, the same                 function      --       --         --      --        --          --          r33_bench_faults
 52    tile, netlist simulation of    gatesim,      --       --         --      --        --          --          r33_bench_faults
       the synthesis netlist          partial
+53    tile, rebuilt from an empty    views         --       --         --      --        0           --          r33_bench_faults
+      build folder (run 45 again)
+54    tile, netlist simulation of    gatesim       --       --         --      --        --          --          r33_bench_faults
+      both netlists (run 53)
+55    top, netlist simulation of     gatesim,      --       --         --      --        --          --          r33_bench_faults
+      the synthesis netlist          partial
 ====  =============================  ============  =======  =========  ======  ========  ==========  ==========  ======================

@@ -4,14 +4,15 @@
 .. ============================================================================
 
 ===================================================================
-Runs 50 to 52: Bench Tests for Two Faults That Passed Every Check
+Runs 50 to 55: Bench Tests for Two Faults That Passed Every Check
 ===================================================================
 
 Two one-line faults in the RTL passed every bench run, the coverage check
 and the mutant check of the sign-off command. This record gives the test
 that each lacked, what the bench gives on the RTL and on each fault, and
-the function checks that ran with the new bench. The RTL did not change,
-so no netlist or layout was built again.
+the function checks and netlist simulations that ran with the new bench.
+The RTL did not change; the tile was built again only because the build
+folder of this machine was empty (section 5).
 
 1. The faults
 -------------
@@ -123,14 +124,30 @@ have no test and were not read against the RTL in this record.
 Run 52, ``signoff run signoff/lbs_tile.toml --only gatesim`` (4 jobs),
 after ``make synth-tile synth-top``: all 12 runs pass on the tile's
 synthesis netlist from three random starts and from all ones (171 s); the
-final netlist was not simulated, because the build folder held no routed
-tile, and the check ended in ERROR on that item. The same check of the top
-did not run: it needs the tile's timing views, which come from the routed
-tile.
+check ended in ERROR on its final-netlist item, because the build folder
+held no routed tile.
 
-5. Not run
+5. Runs 53 to 55: the routed tile and the netlist simulations
+-------------------------------------------------------------
+
+Run 53, ``make views-tile`` from an empty build folder (8 threads, 90
+minutes): the tile came out as runs 12 and 45, with detailed-route
+violations 16,751, 2,326, 1,504, 3 and 0 by iteration, and its views
+were written.
+
+``signoff run signoff/NAME.toml --only gatesim`` (6 jobs each, side by
+side) then ran on it:
+
+- Run 54, the tile: PASS, 24 of 24 items in 297 s; all 12 runs pass on
+  the synthesis netlist and on the routed netlist of run 53, from three
+  random starts and from all ones.
+- Run 55, the top: all 12 runs pass on the top's synthesis netlist with
+  the tile's views of run 53 (129 s). The final-netlist item ended in
+  ERROR, because the build folder held no routed top.
+
+6. Not run
 ----------
 
-- The netlist simulation of the changed runs on the routed netlists of
-  both levels and on the top's synthesis netlist (section 4).
+- The netlist simulation of the changed runs on the top's routed netlist
+  (run 55). Building the top again takes about five hours.
 - The full sign-off of either level with the new bench.

@@ -103,10 +103,11 @@ and planned size come from earlier runs of the same floorplans.
   three changes the pins for inputs that the Interface Specification
   allows (`runs/r32_rebuilt_signoff.rst`, section 5); no tool has proved
   it. The tile's six have no test and have not been read.
-- The bench runs changed at runs 50 to 52 (two more memory faults in
-  `bist_fault`, core resets around framing errors in `resets`) have run
-  in netlist simulation on the tile's synthesis netlist only, not on the
-  routed netlists or the top's netlists (`runs/r33_bench_faults.rst`).
+- The bench runs changed at runs 50 to 55 (two more memory faults in
+  `bist_fault`, core resets around framing errors in `resets`) pass in
+  netlist simulation on both of the tile's netlists and on the top's
+  synthesis netlist; they have not run on the top's routed netlist
+  (`runs/r33_bench_faults.rst`).
 - The memory BIST misses some couplings inside a word (design review C1),
   and a BIST start right after a core reset can be lost (C3).
 - The Liberty views give no arc for the AXI4-Lite side and the scan ports;
