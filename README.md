@@ -172,5 +172,5 @@ takes more than one working session on a 15-core machine with 47 GB. Two
 detailed routes of the tile's and the top's size do not fit in that memory
 together.
 
-`make ci` took 16.2 minutes on a clean clone of b11f496 with an empty home
+`make ci` took 15.4 minutes on a clean clone of c2474c0 with an empty home
 folder, 15 steps passing, on an otherwise idle machine.
